@@ -147,15 +147,19 @@ below. A reset may be asserted at any time, also between clock edges.
 ==========  ================================================================================
 Reset       Effect
 ==========  ================================================================================
-rst_n       All queues are emptied and every cell in the buffer is lost. ``in<p>_ready``
-            and ``lane<l>_valid`` fall just after the first ``clk`` edge that samples
-            ``rst_n`` low through the two-stage synchronizer, and no transfer completes from
-            that edge on. After release an initialization sweep of about 70 cycles sets up
-            the queues. ``in<p>_ready`` then rises, and the first cell offered is accepted
-            at the first edge at which ready is 1. The ring configuration is kept
+rst_n       All queues are emptied and every cell in the buffer is lost. ``rst_n`` passes
+            a two-stage synchronizer, whose output asserts at the second ``clk`` edge that
+            samples it low. ``in<p>_ready`` and ``lane<l>_valid`` fall just after that
+            edge, so transfers can still complete at the first two edges and none from the
+            third on, where the logic enters reset. After release an initialization sweep
+            of about 70 cycles sets up the queues. ``in<p>_ready`` then rises, and the
+            first cell offered is accepted at the first edge at which ready is 1. The ring
+            configuration is kept
 ring_rst_n  Configuration registers return to their defaults, and the core takes the
-            defaults within 64 core cycles after release. ``ring_in_ready`` and
-            ``ring_out_valid`` are 0 while the node is in reset. Cell traffic continues
+            defaults within 64 core cycles after release. ``ring_rst_n`` passes a
+            two-stage synchronizer on ``ring_clk`` as ``rst_n`` does on ``clk``.
+            ``ring_in_ready`` and ``ring_out_valid`` are 0 while the node is in reset.
+            Cell traffic continues
 trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected, asynchronously and
             with ``tck`` stopped. A BIST run in progress stops, and the ports stay closed
             until the next core reset. Cell traffic in functional mode is not affected

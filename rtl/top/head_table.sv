@@ -1,0 +1,47 @@
+// ----------------------------------------------------------------------------
+// head_table.sv : head slot table of one lane with BIST collar
+// ----------------------------------------------------------------------------
+module head_table
+  import voq_pkg::*;
+(
+  input  logic              clk,
+
+  input  logic              read_enable,
+  input  logic [5:0]        read_address,
+  input  logic              write_enable,
+  input  logic [5:0]        write_address,
+  input  logic [SLOT_W-1:0] write_slot,
+  output logic [63:0]       read_data,
+
+  input  logic              bist_active,
+  input  logic              bist_read_enable,
+  input  logic [5:0]        bist_read_address,
+  input  logic              bist_write_enable,
+  input  logic [5:0]        bist_write_address,
+  input  logic [63:0]       bist_write_data
+);
+
+  // BIST collar
+  logic        macro_read_enable;
+  logic [5:0]  macro_read_address;
+  logic        macro_write_enable;
+  logic [5:0]  macro_write_address;
+  logic [63:0] macro_write_data;
+
+  assign macro_read_enable   = bist_active ? bist_read_enable   : read_enable;
+  assign macro_read_address  = bist_active ? bist_read_address  : read_address;
+  assign macro_write_enable  = bist_active ? bist_write_enable  : write_enable;
+  assign macro_write_address = bist_active ? bist_write_address : write_address;
+  assign macro_write_data    = bist_active ? bist_write_data    : 64'(write_slot);
+
+  regfile_64x64 u_macro (
+    .clk           (clk),
+    .read_enable   (macro_read_enable),
+    .read_address  (macro_read_address),
+    .read_data     (read_data),
+    .write_enable  (macro_write_enable),
+    .write_address (macro_write_address),
+    .write_data    (macro_write_data)
+  );
+
+endmodule
