@@ -101,8 +101,8 @@ Latency, empty buffer, lane ready            About 16 cycles (not guaranteed)
 
 A queue drains at most one cell every 8 cycles because its head pointer for
 the next cell is known only after its current cell has been read. Traffic
-that sends all cells to one queue is therefore served at 0.125 cells per
-cycle, and the port's ready falls as the buffer fills.
+that sends all cells to one queue is therefore served at no more than 0.125
+cells per cycle, and the port's ready falls as the buffer fills.
 
 When the banks are full, ``in<p>_ready`` is 0 on every port until cells leave.
 No port can hold back another when it is idle, so the full capacity can be

@@ -1132,8 +1132,8 @@ module torrens_voq_tb;
     end
   endtask
 
-  // Every port sends to each of its 64 queues, in its own order, copies cells
-  // back to back per queue
+  // Each port sends back-to-back copies to every one of its 64 queues, in an
+  // order of its own
   task automatic send_every_queue(input int copies, input int timeout, input string when);
     longint target [PORTS];
     int     waited;
@@ -2153,18 +2153,22 @@ module torrens_voq_tb;
   endtask
 
   // Cells one at a time until a faulty link is read: that cell still leaves,
-  // and no cell is taken after it
+  // and no cell is taken after it. BIST then finds the other faulty words.
   task automatic run_link_error_cell();
     logic [15:0] value;
     logic [5:0]  dest;
+    logic [3:0]  status;
     longint      accepted_before;
     longint      sent;
     longint      limit;
+    longint      write_cycle;
+    longint      update_cycle;
+    longint      done_cycle;
     int          port;
     int          waited;
     bit          closed;
     bit          valid_seen;
-    watchdog_limit = 16000;
+    watchdog_limit = 24000;
     limit = BANKS * (link_fault_write() - 1) + 1;
     set_lanes(100);
     set_traffic(DEST_SCRIPT, 0);
@@ -2227,6 +2231,40 @@ module torrens_voq_tb;
     wait_ports_ready(4'b1111, 300, "after the core reset that follows the link parity error");
     wait_cycles(CONFIG_CYCLES + CONFIG_SLACK);
     ring_check(REG_STATUS, 16'h0001, "STATUS after the core reset");
+
+    // The other link memories take their faulty write during a BIST run,
+    // which must then report a failing memory
+    ring_write(REG_BIST_ARM, 16'h0001, write_cycle);
+    wait_cycles(CONFIG_CYCLES + CONFIG_SLACK - int'(cycle - write_cycle));
+    request_bist(update_cycle);
+    tap_instruction(IR_BIST_STATUS);
+    done_cycle = 0;
+    while (cycle < update_cycle + 8000) begin
+      tap_bist_status(status);
+      if (status[2]) begin
+        done_cycle = cycle;
+        break;
+      end
+    end
+    if (done_cycle == 0) begin
+      fail($sformatf("BIST_STATUS shows no done bit 8000 cycles after the request (0b%04b)", status));
+    end else if (status[3] !== 1'b1) begin
+      fail($sformatf("BIST_STATUS is 0b%04b after a run over faulty link memories, expected fail and done",
+                     status));
+    end
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_DONE] !== 1'b1 || value[STATUS_FAIL] !== 1'b1 || value[STATUS_RUNNING] !== 1'b0) begin
+      fail($sformatf("STATUS is 0x%04h after a BIST run over faulty link memories, expected done and fail",
+                     value));
+    end
+    pulse_core_reset(10);
+    wait_ports_ready(4'b1111, 300, "after the core reset that ends the failing BIST run");
+    wait_cycles(CONFIG_CYCLES + CONFIG_SLACK);
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_ARMED] !== 1'b0 || value[STATUS_INITIALIZED] !== 1'b1 || value[STATUS_FATAL] !== 1'b0) begin
+      fail($sformatf("STATUS is 0x%04h after the core reset, expected initialized, not armed, no fatal error",
+                     value));
+    end
   endtask
 
   // ==========================================================================

@@ -111,8 +111,8 @@ module bist_engine
   // ---------------------------------------------------------------------------
   // Macro operation and check registers
   // ---------------------------------------------------------------------------
-  // A read sampled at edge n shows its word after that edge, so the check
-  // flag and expected value trail the operation by exactly one register.
+  // A read sampled at edge n shows its word after that edge. The check flag
+  // and expected value therefore trail the operation by one register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_enable  <= 1'b0;

@@ -138,8 +138,8 @@ module read_crossbar
   // ---------------------------------------------------------------------------
   // Lane return registers
   // ---------------------------------------------------------------------------
-  // The select is zero for a lane without a granted read, so every field of
-  // an idle lane returns zero and the top can merge partitions with OR gates.
+  // The select of a lane without a read is zero. Every field of an idle lane
+  // then returns zero, and the top can merge partitions with OR gates.
   logic [LANES-1:0][CELL_W-1:0] lane_cell;
   logic [LANES-1:0][DESC_W-1:0] lane_desc;
   logic [LANES-1:0][SLOT_W-1:0] lane_next;
@@ -170,8 +170,8 @@ module read_crossbar
     end
   end
 
-  // A lane's data registers load only for a return or to clear the one
-  // before it, so a partition that the lane does not read holds its zeros.
+  // A lane's data registers load only for a return or to clear the previous
+  // one. A partition that the lane does not read holds its zeros unclocked.
   logic [LANES-1:0] lane_load;
 
   always_comb begin

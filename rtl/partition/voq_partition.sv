@@ -82,7 +82,7 @@ module voq_partition
   // ---------------------------------------------------------------------------
   // Reset, identity and BIST request
   // ---------------------------------------------------------------------------
-  // The reset arrives already synchronized, so one flop at the pin is enough.
+  // The reset is synchronized in the top and only registered at the pin.
   logic local_rst_n;
   logic [1:0] partition_number;
   logic bist_request;

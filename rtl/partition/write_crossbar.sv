@@ -69,8 +69,8 @@ module write_crossbar
   // Bank selection
   // ---------------------------------------------------------------------------
   // The top sends at most one bus to a bank at an edge. The selection is a
-  // plain AND-OR without priority to keep the select short, so two buses on
-  // one bank would store the OR of both cells.
+  // plain AND-OR without priority to keep the select short. Two buses on one
+  // bank would store the OR of both cells.
   logic [BANKS_PER_PARTITION-1:0][PORTS-1:0] bus_select;
 
   always_comb begin

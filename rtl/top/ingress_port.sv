@@ -95,6 +95,7 @@ module ingress_port
   // --------------------------------------------------------------------------
   // Handshake and pipeline registers
   // --------------------------------------------------------------------------
+  logic                  ready;
   logic                  w1_valid;
   logic                  w1_init;
   logic [5:0]            w1_dest;
@@ -108,6 +109,7 @@ module ingress_port
   logic [5:0]            w3_dest;
   logic [63:0]           w3_word;
   logic [SLOT_W-1:0]     w3_slot;
+  logic                  near_select;
   logic                  bypass_select;
   logic [63:0]           bypass_word;
   logic                  near_match;
@@ -118,18 +120,21 @@ module ingress_port
   logic [SEQUENCE_W-1:0] sequence_next;
   logic [SEQUENCE_W-1:0] sequence_after;
 
-  assign accept  = in_valid & in_ready;
-  assign promise = accept | inject;
-  assign pending = {w2_valid, w1_valid};
-  assign idle    = !offering && !w1_valid && !w2_valid;
-  assign w1_key  = fold({hash_seed, 2'(PORT), w1_dest});
+  // The enable comes from registers in the top and closes the port in the
+  // same cycle, so the acceptance seen here always matches the port.
+  assign in_ready = ready && port_enable;
+  assign accept   = in_valid && in_ready;
+  assign promise  = accept || inject;
+  assign pending  = {w2_valid, w1_valid};
+  assign idle     = !offering && !w1_valid && !w2_valid;
+  assign w1_key   = fold({hash_seed, 2'(PORT), w1_dest});
 
   assign table_read_enable  = w1_valid && !w1_init;
   assign table_read_address = w1_dest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready      <= 1'b0;
+      ready         <= 1'b0;
       offering      <= 1'b0;
       w1_valid      <= 1'b0;
       w1_init       <= 1'b0;
@@ -137,10 +142,11 @@ module ingress_port
       w2_init       <= 1'b0;
       w3_valid      <= 1'b0;
       w3_init       <= 1'b0;
+      near_select   <= 1'b0;
       bypass_select <= 1'b0;
       init_valid    <= 1'b0;
     end else begin
-      in_ready      <= init_done && port_enable && token_ok_next && room_next;
+      ready         <= init_done && token_ok_next && room_next;
       offering      <= in_valid && port_enable;
       w1_valid      <= promise;
       w1_init       <= inject;
@@ -148,7 +154,8 @@ module ingress_port
       w2_init       <= w1_init;
       w3_valid      <= w2_valid;
       w3_init       <= w2_init;
-      bypass_select <= w1_valid && (w1_init || near_match || far_match);
+      near_select   <= w1_valid && !w1_init && near_match;
+      bypass_select <= w1_valid && (w1_init || far_match);
       init_valid    <= w2_valid && w2_init;
     end
   end
@@ -177,17 +184,16 @@ module ingress_port
   // --------------------------------------------------------------------------
   // The table is written one cycle after W2, so a cell reads the old word
   // when either of the two cells before it on this port went to the same
-  // queue. The newer of the two wins. A reserved slot of the sweep reads
-  // nothing and starts from sequence all ones, so that its own slot gets
-  // sequence 0.
+  // queue. The word of the cell just ahead is still in W3, and the one
+  // before it is kept in the bypass register. The newer of the two wins.
+  // The sweep reads nothing and enters W2 with sequence all ones, so that
+  // the word it writes holds sequence 0.
   assign near_match = w2_valid && w2_dest == w1_dest;
   assign far_match  = w3_valid && w3_dest == w1_dest;
 
   always_ff @(posedge clk) begin
     if (w1_init) begin
       bypass_word <= tail_word('1, reduce(w1_key), '0);
-    end else if (near_match) begin
-      bypass_word <= new_word;
     end else begin
       bypass_word <= w3_word;
     end
@@ -198,7 +204,7 @@ module ingress_port
   // --------------------------------------------------------------------------
   // The start bank was hashed when the word was written, so only the probe
   // lies between the table and the next slot.
-  assign tail          = bypass_select ? bypass_word : table_read_data;
+  assign tail          = near_select ? w3_word : bypass_select ? bypass_word : table_read_data;
   assign start_bank    = tail[START_LSB +: BANK_W];
   assign tail_sequence = tail[SEQUENCE_LSB +: SEQUENCE_W];
   assign consume       = w2_valid;

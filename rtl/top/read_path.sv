@@ -268,10 +268,10 @@ module read_path
       payload_error <= '0;
       lane_deliver  <= '0;
     end else begin
-      halted     <= halted | (|link_failed);
-      link_error <= |link_failed;
+      halted        <= halted | (|link_failed);
+      link_error    <= |link_failed;
       payload_error <= payload_failed;
-      lane_deliver <= deliver;
+      lane_deliver  <= deliver;
     end
   end
 

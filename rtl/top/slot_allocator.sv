@@ -112,9 +112,10 @@ module slot_allocator
     assign refill_port[b] = fifo_ready ? first_from(empty_ports, start) : '0;
     assign refill         = |refill_port[b];
 
-    // Hand-over
-    assign donor = first_from(holding_ports & idle, start);
-    assign taker = first_from(empty_ports & hungry, start);
+    // Hand-over. The order of ports is fixed per bank, because the hand-over
+    // count lies on the path to in_ready.
+    assign donor = first_from(holding_ports & idle, PORT_W'(b));
+    assign taker = first_from(empty_ports & hungry, PORT_W'(b));
 
     always_comb begin
       give_from[b] = '0;

@@ -119,7 +119,9 @@ module torrens_voq
   logic [LANES-1:0][DESC_W-1:0] lane_desc;
 
   assign lane_valid  = lane_valid_raw & {LANES{ports_open}};
-  assign lane_ready  = {lane3_ready, lane2_ready, lane1_ready, lane0_ready};
+  // A lane that is closed for BIST takes no cell, so the occupancy count
+  // stays true until the core reset that ends the run.
+  assign lane_ready  = {lane3_ready, lane2_ready, lane1_ready, lane0_ready} & {LANES{ports_open}};
   assign lane0_valid = lane_valid[0];
   assign lane1_valid = lane_valid[1];
   assign lane2_valid = lane_valid[2];

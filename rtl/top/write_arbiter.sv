@@ -15,8 +15,9 @@ module write_arbiter
   output logic [BANKS-1:0]                              write_bank_mask
 );
 
-  localparam int PORT_W     = $clog2(PORTS);
-  localparam int CANDIDATES = PORTS * LOOKAHEAD;
+  localparam int PORT_W      = $clog2(PORTS);
+  localparam int CANDIDATES  = PORTS * LOOKAHEAD;
+  localparam int CANDIDATE_W = $clog2(CANDIDATES);
 
   logic [PORT_W-1:0]     pointer;
   logic [CANDIDATES-1:0] valid;
@@ -55,9 +56,9 @@ module write_arbiter
         logic port_done;
         port_done = 1'b0;
         for (int j = 0; j < LOOKAHEAD; j++) begin
-          logic blocked;
-          int   c;
-          c       = ((r + n) % PORTS) * LOOKAHEAD + j;
+          logic                   blocked;
+          logic [CANDIDATE_W-1:0] c;
+          c       = CANDIDATE_W'(((r + n) % PORTS) * LOOKAHEAD + j);
           blocked = |(chosen[r] & same_bank[c]);
           if (!port_done && valid[c] && !blocked) begin
             chosen[r][c] = 1'b1;
