@@ -15,8 +15,8 @@ port accepts leaves exactly once, on the lane that its descriptor names, with
 its cell and descriptor unchanged. Cells of one queue leave in the order in
 which they were accepted. Cells of different queues may leave in any order.
 
-All sizes below are for the planned 16 banks (``BANKS_PER_PARTITION`` = 4).
-Where a figure depends on the bank count, the formula is given.
+All sizes below are for the 12 banks that are built (``BANKS_PER_PARTITION``
+= 3). Where a figure depends on the bank count, the formula is given.
 
 2 Ports
 =======
@@ -90,11 +90,11 @@ Quantity                                     Value
 ===========================================  ==================================
 Ingress rate of one port                     At most one cell per cycle
 Sustained rate, destinations uniform         At least 0.95 cells per port per
-over the 64 values of dest, every port       cycle (0.90 with 12 banks)
+over the 64 values of dest, every port       cycle
 offering every cycle, lanes always ready
 Rate of one queue                            At most one cell every 8 cycles
 Rate of one lane                             At most one cell per cycle
-Cells held in the banks                      3,840 (BANKS x 256 - 256)
+Cells held in the banks                      2,816 (BANKS x 256 - 256)
 Cells held in each lane's output FIFO        At most 12
 Latency, empty buffer, lane ready            About 16 cycles (not guaranteed)
 ===========================================  ==================================
@@ -203,7 +203,7 @@ The registers are 16 bits wide and are listed in the following table.
 =======  ==============  ======  =======  =============================================
 Addr     Name            Access  Reset    Function
 =======  ==============  ======  =======  =============================================
-0x00     ID              RO      0x7604   [15:4] 0x760, [3:0] BANKS_PER_PARTITION
+0x00     ID              RO      0x7603   [15:4] 0x760, [3:0] BANKS_PER_PARTITION
 0x01     CONTROL         RW      0x000F   [3:0] ingress port enable, one bit a port
 0x02     HASH_SEED       RW      0x0000   [7:0] seed of the bank hash
 0x03     BIST_ARM        WO      \-       Writing 1 to bit 0 arms BIST in the core

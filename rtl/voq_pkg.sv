@@ -4,7 +4,7 @@
 package voq_pkg;
 
   // Banks and slots
-  localparam int BANKS_PER_PARTITION = 4;
+  localparam int BANKS_PER_PARTITION = 3;
   localparam int PARTITIONS          = 4;
   localparam int BANKS               = PARTITIONS * BANKS_PER_PARTITION;
   localparam int BANK_W              = $clog2(BANKS);

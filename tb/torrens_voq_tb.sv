@@ -19,7 +19,7 @@ module torrens_voq_tb;
   localparam int  CAPACITY        = BANKS * 256 - 256;
   localparam int  LANE_FIFO_CELLS = 12;
   localparam int  QUEUE_LOOP      = 8;
-  localparam real TARGET_RATE     = (BANKS >= 16) ? 0.95 : 0.90;
+  localparam real TARGET_RATE     = 0.95;
   localparam real HOT_RATE_FLOOR  = 0.115;
   localparam logic [5:0] HOT_DEST = 6'h25;
   localparam int  HOT_LANE        = 2;
