@@ -1,0 +1,99 @@
+.. ----------------------------------------------------------------------------
+.. partition_floorplan.rst : outline, macros, pins and grid of voq_partition
+.. ----------------------------------------------------------------------------
+
+==================================
+Torrens-VOQ Partition Floorplan
+==================================
+
+1 Outline
+=========
+
+The partition is a 1.4:1 rectangle whose core holds the standard cells and
+the nine SRAM macros at 54% utilization. The flow computes the outline from
+the synthesized netlist after the flip-flops have been replaced by scan
+flip-flops, so the outline follows the netlist until it is fixed at RTL freeze.
+The cell area is raised by 10% for the clock tree, timing repair and hold
+buffers that come after placement.
+
+The derivation for the 3-bank partition is given in the following table.
+
+==========================================  ===============
+Item                                        Value
+==========================================  ===============
+Cell area with scan flip-flops              2,989 um2
+Allowance for tree, repair and hold         10%
+Macro area (6 x 256x128, 3 x 256x64)        10,534 um2
+Core area at 54%                            25,594 um2
+Core, width x height                        189.324 x 135.270 um
+Margin, each side                           1.08 um
+Die, width x height                         191.484 x 137.430 um
+==========================================  ===============
+
+The width is rounded up to whole sites (0.054 um) and the height to whole rows
+(0.270 um). The margin keeps the pins below the first row.
+
+2 Macros
+========
+
+The macros form one row along the north edge of the core, with no rotation.
+The two data macros of a bank face each other across a pair channel, the west
+one mirrored (MY) and the east one not (R0), because the pins of
+``fakeram_256x128`` lie on one long edge. The link macros of two neighbouring
+banks are stacked in one column between the pairs, both in R0, with their pins
+toward a link channel on their west side. Macros that meet back to back keep a
+gap of 1.08 um. With an odd bank count the last link macro stands alone at the
+east end.
+
+The west-to-east order for the three banks that are built is listed below.
+
+=====  ==========================================  ==============
+Slot   Content                                     Space after
+=====  ==========================================  ==============
+1      Bank 0 data pair                            link channel
+2      Link macros of banks 0 and 1                gap
+3      Bank 1 data pair                            gap
+4      Bank 2 data pair                            link channel
+5      Link macro of bank 2                        none
+=====  ==========================================  ==============
+
+The width left after the eight macro columns (133.8 um) and the gaps is
+shared so that a pair channel, which carries the pins of two data macros, is
+twice as wide as a link channel. One M4 track (0.048 um) is kept free at the
+north and east core edges, because the macros are moved onto the routing
+tracks when they are placed. The channel widths follow from the outline
+above. The rows under the macro row and 2.16 um
+below it are removed and a placement blockage covers the band, so that the
+channels carry only the macros' wires and no cell lands out of reach of a tap.
+
+3 Pins
+======
+
+All signal pins lie on the south edge, which faces the spine, on M3 and M5 in
+turn at an even step along the edge. They are grouped from west to
+east as follows: write buses, read commands, tokens by bank, reset, identity,
+BIST and test pins with the clock among them, and read returns. Inside the
+write and return groups, the same bit of the four ports or lanes sits
+together, because one crossbar multiplexer gathers exactly those bits. An M5
+pin that would fall on an M5 supply strap moves to M3.
+
+4 Power Grid
+============
+
+The grid is given in the following table. The M7 straps are the partition's
+supply pins, which the top's M8 mesh reaches from above.
+
+=====  ============  ==========  =========  ======================
+Layer  Width         Pitch       Offset     Use
+=====  ============  ==========  =========  ======================
+M1     0.018 um      0.54 um     0          Rails on the cell rows
+M2     0.018 um      0.54 um     0          Rails on the cell rows
+M4     (macro)       ..          ..         SRAM supply stripes
+M5     0.120 um      5.4 um      0.300 um   Straps, pairs
+M6     0.288 um      5.4 um      0.513 um   Straps, pairs
+M7     0.416 um      5.4 um      1.0 um     Supply pins, pairs
+=====  ============  ==========  =========  ======================
+
+The M6 to M7 vias use a cut pitch of 0.08 um, because the default array puts
+the cuts 34 nm apart where the rules want 45 nm. Signals are routed on M2 to
+M6.

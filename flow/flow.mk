@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# flow.mk : partition implementation targets
+# -----------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+
+PARTITION_WORK    = build/voq_partition
+PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/voq_partition/base
+PARTITION_RTL    ?= $(sort $(wildcard rtl/partition/*.sv))
+
+# The platform's list bars scan flops and clock gates, and only the command
+# line overrides it. DFFHQx4 is barred because it has no scan twin.
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath flow/voq_partition/config.mk) \
+                 WORK_HOME=$(abspath $(PARTITION_WORK)) \
+                 PARTITION_RTL="$(abspath $(PARTITION_RTL))" \
+                 DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
+                 NUM_CORES=4
+
+# =============================================================================
+# Stage inputs
+# =============================================================================
+PARTITION_SYNTH_INPUTS     = rtl/voq_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(PARTITION_RTL) \
+                             $(sort $(wildcard constraints/voq_partition/*.sdc)) \
+                             flow/voq_partition/config.mk flow/common/synth.tcl
+PARTITION_FLOORPLAN_INPUTS = flow/voq_partition/config.mk flow/common/scan_replace.tcl \
+                             $(sort $(wildcard flow/voq_partition/*.tcl))
+PARTITION_PLACE_INPUTS     = flow/voq_partition/config.mk flow/common/place_checks.tcl
+
+# A stage reruns when the content of its inputs changes. The hash file is
+# rewritten only then, so its date stands for the content.
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+$(PARTITION_WORK)/synth.hash: FORCE
+	$(call content_hash,$(PARTITION_SYNTH_INPUTS))
+
+$(PARTITION_WORK)/floorplan.hash: FORCE
+	$(call content_hash,$(PARTITION_FLOORPLAN_INPUTS))
+
+$(PARTITION_WORK)/place.hash: FORCE
+	$(call content_hash,$(PARTITION_PLACE_INPUTS))
+
+# =============================================================================
+# Stages
+# =============================================================================
+$(PARTITION_WORK)/synth.done: $(PARTITION_WORK)/synth.hash
+	rm -f $(PARTITION_RESULTS)/1_* $(PARTITION_RESULTS)/clock_period.txt
+	$(PARTITION_ORFS) synth
+	touch $@
+
+$(PARTITION_WORK)/floorplan.done: $(PARTITION_WORK)/floorplan.hash $(PARTITION_WORK)/synth.done
+	$(PARTITION_ORFS) do-floorplan
+	touch $@
+
+$(PARTITION_WORK)/place.done: $(PARTITION_WORK)/place.hash $(PARTITION_WORK)/floorplan.done
+	$(PARTITION_ORFS) do-place
+	touch $@
+
+.PHONY: partition-synth partition-floorplan partition-place partition-picture FORCE
+partition-synth: $(PARTITION_WORK)/synth.done
+partition-floorplan: $(PARTITION_WORK)/floorplan.done
+partition-place: $(PARTITION_WORK)/place.done
+
+partition-picture: $(PARTITION_WORK)/place.done
+	@mkdir -p runs
+	openroad -python -exit flow/common/placement_picture.py \
+	  $(PARTITION_RESULTS)/3_place.odb runs/voq_partition_place.png
+
+FORCE:
+
+# =============================================================================
+# Floorplan and scan targets
+# =============================================================================
+CHECK_FLOORPLAN = openroad -python -exit tests/floorplan/check_floorplan.py
+BAD_LAYOUT      = openroad -python -exit tests/floorplan/bad_cases/make_bad_layout.py
+BAD_CASES       = $(PARTITION_WORK)/bad_cases
+
+.PHONY: check-floorplan check-floorplan-selftest
+check-floorplan: $(PARTITION_WORK)/place.done
+	$(CHECK_FLOORPLAN) voq_partition $(PARTITION_RESULTS)/3_place.odb flow/voq_partition/config.mk
+
+# Each spoiled input must fail with its own message.
+check-floorplan-selftest: $(PARTITION_WORK)/place.done
+	@mkdir -p $(BAD_CASES)
+	$(CHECK_FLOORPLAN) voq_partition $(PARTITION_RESULTS)/3_place.odb flow/voq_partition/config.mk \
+	  > $(BAD_CASES)/good.log
+	! $(CHECK_FLOORPLAN) voq_partition $(PARTITION_RESULTS)/3_place.odb \
+	  tests/floorplan/bad_cases/wrong_layer.mk > $(BAD_CASES)/wrong_layer.log
+	grep -q "MAX_ROUTING_LAYER is M7" $(BAD_CASES)/wrong_layer.log
+	for case in rotated_macro north_pin plain_flop; do \
+	  $(BAD_LAYOUT) $$case $(PARTITION_RESULTS)/3_place.odb $(BAD_CASES)/$$case.odb > /dev/null || exit 1; \
+	  ! $(CHECK_FLOORPLAN) voq_partition $(BAD_CASES)/$$case.odb flow/voq_partition/config.mk \
+	    > $(BAD_CASES)/$$case.log || exit 1; \
+	done
+	grep -q "is rotated (R90)" $(BAD_CASES)/rotated_macro.log
+	grep -q "pin clk is on the north edge" $(BAD_CASES)/north_pin.log
+	grep -q "flops are not scan flops" $(BAD_CASES)/plain_flop.log
+	@echo "check-floorplan-selftest: 4 bad inputs rejected, the placed partition passes"
