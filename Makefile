@@ -7,7 +7,7 @@ JOBS         ?= 4
 SIGNOFF      ?= signoff
 SIGNOFF_OUT  := build/signoff
 
-.PHONY: all test bench early partition-early top-early signoff clean
+.PHONY: all test bench early partition-early top-early lint-banks lint-banks-selftest signoff clean
 
 all: partition-place top-place
 
@@ -26,6 +26,33 @@ test:
 
 bench:
 	$(SIGNOFF) run signoff/torrens_voq.toml -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/torrens_voq.bench
+
+# Every bank, slot and count field follows BANKS_PER_PARTITION, so the whole
+# design must build at each accepted count.
+LINT_FLAGS = --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+             -Wno-SYNCASYNCNET -Wno-BLKSEQ --top-module torrens_voq
+
+lint-banks:
+	for banks in 3 4 5; do \
+	  mkdir -p build/lint/$$banks; \
+	  sed "s/BANKS_PER_PARTITION = [0-9]*;/BANKS_PER_PARTITION = $$banks;/" rtl/voq_pkg.sv > build/lint/$$banks/voq_pkg.sv; \
+	  grep -q "BANKS_PER_PARTITION = $$banks;" build/lint/$$banks/voq_pkg.sv; \
+	  verilator $(LINT_FLAGS) build/lint/$$banks/voq_pkg.sv rtl/common/*.sv rtl/partition/*.sv \
+	    rtl/top/*.sv tb/models/*.v; \
+	  echo "lint at $$banks banks per partition: clean"; \
+	done
+
+# A bank field held at 4 bits with 20 banks must fail the same lint.
+lint-banks-selftest:
+	mkdir -p build/lint/narrow
+	sed -e "s/BANKS_PER_PARTITION = [0-9]*;/BANKS_PER_PARTITION = 5;/" \
+	    -e 's/BANK_W              = $$clog2(BANKS);/BANK_W              = 4;/' \
+	    rtl/voq_pkg.sv > build/lint/narrow/voq_pkg.sv
+	grep -q "BANK_W              = 4;" build/lint/narrow/voq_pkg.sv
+	! verilator $(LINT_FLAGS) build/lint/narrow/voq_pkg.sv rtl/common/*.sv rtl/partition/*.sv \
+	    rtl/top/*.sv tb/models/*.v > build/lint/narrow/lint.log 2>&1
+	grep -q "WIDTHEXPAND" build/lint/narrow/lint.log
+	@echo "lint-banks-selftest: a 4-bit bank field at 20 banks is rejected"
 
 partition-early: partition-place
 	$(SIGNOFF) run signoff/voq_partition.toml -j $(JOBS) --early $(PARTITION_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/voq_partition.early

@@ -38,6 +38,10 @@ signoff run signoff/torrens_voq.toml -j "$jobs" --only lock,design,bench,mutants
   --out build/signoff/torrens_voq.ci > build/ci/top-function.log 2>&1 &
 function_job=$!
 
+# Lint at every accepted bank count
+step lint-banks          make lint-banks
+step lint-selftest       make lint-banks-selftest
+
 # Flow of the partition through global placement, then the top's synthesis
 step partition-place     make partition-place
 step partition-early     make partition-early
