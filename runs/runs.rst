@@ -1,0 +1,32 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of implementation runs
+.. ----------------------------------------------------------------------------
+
+===========================
+Torrens-VOQ Run Table
+===========================
+
+1 Runs
+======
+
+Every run that decided something is listed in the following table, with the
+record that describes it. Timing is the worst setup slack (WNS) and total
+negative slack (TNS) at the slow corner from the flow's own report. Hold,
+global-route overflow and DRC are given only where the run reached the stage
+that measures them. Area is the standard-cell area of the placed design.
+
+========================  ======  =============  ========  =======  ======  ========  =====  ==========
+Level, run                Banks   Stage          WNS (ps)  TNS      Hold    Overflow  DRC    Cell area
+========================  ======  =============  ========  =======  ======  ========  =====  ==========
+voq_partition, run 1      4       placed         +18       0        \-      \-        \-     3,997 um2
+voq_partition, run 2      4       placed         +22       0        \-      \-        \-     4,044 um2
+voq_partition, run 3      4       placed         +27       0        \-      \-        \-     4,041 um2
+voq_partition, run 4      3       placed         +53.4     0        \-      \-        \-     3,328 um2
+torrens_voq, run 1        4       floorplan      \-        \-       \-      \-        \-     \-
+torrens_voq, run 2        4       global place   \-        \-       \-      \-        \-     22,461 um2
+========================  ======  =============  ========  =======  ======  ========  =====  ==========
+
+The partition runs are described in ``voq_partition_place.rst`` and the top
+runs in ``torrens_voq_place.rst``. The top's runs 1 and 2 rest on a
+hand-written view of the 4-bank partition and stopped before a legal
+placement, so they have no timing.
