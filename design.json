@@ -69,7 +69,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "voq_partition"
   ],
   "platform": "asap7",
   "flow": {
