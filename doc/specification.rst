@@ -328,9 +328,9 @@ Item                                4 banks         3 banks
 ==================================  ==============  ==============
 Partition cells                     24,591          19,622
 Partition flip-flops                3,737           3,453
-Top cells, own logic                122,074         see below
-Top flip-flops                      37,647          \-
-Whole buffer, 4 partitions + top    220,438         about 196,000
+Top cells, own logic                122,074         115,504
+Top flip-flops                      37,647          37,512
+Whole buffer, 4 partitions + top    220,438         193,992
 SRAMs                               56              44
 ==================================  ==============  ==============
 
@@ -343,16 +343,16 @@ per-lane, per-bank eligibility counts) and the FIFO read multiplexers.
 
 ``BANKS_PER_PARTITION`` is set to 3, which comes nearest the specification's
 120,000 cells of the accepted counts 3, 4 and 5. A generic synthesis of both
-levels at 3 and 4 banks (Yosys with ABC gates) scales the top by 0.967 and
-the partition by 0.772 from 4 to 3 banks, and the flow's synthesis of the
-3-bank partition gave the figure in the table. With 12 banks the buffer holds
-2,816 cells, and the reference model sustains 0.9711 cells per port per cycle
-against the floor of 0.90 that the specification gives for 12 banks. The
-locked goal of 0.95 is kept.
+levels (Yosys with ABC gates) scaled the top by 0.967 and the partition by
+0.772 from 4 to 3 banks, so 5 banks would be further away still. The 3-bank
+figures in the table are from the flow's synthesis of each level. With 12
+banks the buffer holds 2,816 cells, and the reference model sustains 0.9711
+cells per port per cycle against the floor of 0.90 that the specification
+gives for 12 banks. The locked goal of 0.95 is kept.
 
-The planned size is corrected to 20,000 cells per partition and 118,000 for
+The planned size is corrected to 20,000 cells per partition and 116,000 for
 the top's own logic. The top is over its locked ceiling of 32,000 cells by a
-factor of about 3.7, and this stands as an open item until the top's storage
+factor of about 3.6, and this stands as an open item until the top's storage
 and queue state are reworked.
 
 10 Throughput
