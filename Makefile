@@ -25,7 +25,7 @@ test:
 	tests/run_ci_checks.sh
 
 bench:
-	$(SIGNOFF) run signoff/torrens_voq.toml -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/torrens_voq.bench
+	$(SIGNOFF) run signoff/torrens_voq.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/torrens_voq.bench
 
 # Every bank, slot and count field follows BANKS_PER_PARTITION, so the whole
 # design must build at each accepted count.

@@ -34,7 +34,7 @@ step() {
 }
 
 # Function checks run beside the flow, since neither needs the other
-signoff run signoff/torrens_voq.toml -j "$jobs" --only lock,design,bench,mutants \
+signoff run signoff/torrens_voq.toml -j "$jobs" --only lock,design,bench,coverage,mutants \
   --out build/signoff/torrens_voq.ci > build/ci/top-function.log 2>&1 &
 function_job=$!
 
