@@ -1,0 +1,108 @@
+# -----------------------------------------------------------------------------
+# top.mk : top-level implementation targets
+# -----------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_WORK    = build/torrens_voq
+TOP_RESULTS = $(TOP_WORK)/results/asap7/torrens_voq/base
+TOP_RTL    ?= $(sort $(wildcard rtl/top/*.sv))
+
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED_ODB    = $(TOP_RESULTS)/3_place.odb
+
+# The partition is a black box here, seen through its abstract.
+PARTITION_ABSTRACT ?= build/voq_partition/abstract
+PARTITION_PLACED   ?= $(PARTITION_RESULTS)/3_place.odb
+PARTITION_LEF      ?= $(PARTITION_ABSTRACT)/voq_partition.lef
+PARTITION_SLOW_LIB ?= $(PARTITION_ABSTRACT)/voq_partition_slow.lib
+PARTITION_FAST_LIB ?= $(PARTITION_ABSTRACT)/voq_partition_fast.lib
+
+# The platform's list bars scan flops and clock gates, and only the command
+# line overrides it. DFFHQx4 is barred because it has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath flow/torrens_voq/config.mk) \
+           WORK_HOME=$(abspath $(TOP_WORK)) \
+           TOP_RTL="$(abspath $(TOP_RTL))" \
+           PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
+           PARTITION_SLOW_LIB=$(abspath $(PARTITION_SLOW_LIB)) \
+           PARTITION_FAST_LIB=$(abspath $(PARTITION_FAST_LIB)) \
+           DONT_USE_CELLS="$(TOP_DONT_USE)" \
+           NUM_CORES=8
+
+# =============================================================================
+# Partition abstract
+# =============================================================================
+# Each corner is written in a session of its own. The LEF comes with the slow
+# view.
+ABSTRACT_INPUTS = $(PARTITION_PLACED) flow/torrens_voq/partition_abstract.tcl \
+                  $(sort $(wildcard constraints/voq_partition/*.sdc))
+
+$(PARTITION_ABSTRACT)/abstract.hash: $(PARTITION_WORK)/place.done FORCE
+	$(call content_hash,$(ABSTRACT_INPUTS))
+
+$(PARTITION_ABSTRACT)/abstract.done: $(PARTITION_ABSTRACT)/abstract.hash
+	for corner in slow typical fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner \
+	  ABSTRACT_DIR=$(PARTITION_ABSTRACT) PARTITION_ODB=$(PARTITION_PLACED) \
+	  PARTITION_SDC=constraints/voq_partition/func.sdc \
+	  openroad -exit -no_splash -threads 4 flow/torrens_voq/partition_abstract.tcl \
+	    > $(PARTITION_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+.PHONY: partition-abstract
+partition-abstract: $(PARTITION_ABSTRACT)/abstract.done
+
+# =============================================================================
+# Stage inputs
+# =============================================================================
+# Synthesis sees the partition as a black box, so of its abstract only the
+# ports count, and the LEF stands for them.
+TOP_SYNTH_INPUTS     = rtl/voq_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(TOP_RTL) \
+                       $(sort $(wildcard constraints/torrens_voq/*.sdc)) \
+                       flow/torrens_voq/config.mk flow/common/synth.tcl \
+                       $(PARTITION_LEF)
+TOP_FLOORPLAN_INPUTS = flow/torrens_voq/config.mk flow/torrens_voq/scan_replace.tcl \
+                       flow/torrens_voq/outline.tcl flow/torrens_voq/floorplan.tcl \
+                       flow/torrens_voq/pdn.tcl flow/torrens_voq/bumps.tcl \
+                       $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
+TOP_PLACE_INPUTS     = flow/torrens_voq/config.mk flow/torrens_voq/fanout_trees.tcl \
+                       flow/torrens_voq/place_checks.tcl
+
+# content_hash and FORCE come from flow.mk.
+$(TOP_WORK)/synth.hash: $(PARTITION_ABSTRACT)/abstract.done FORCE
+	$(call content_hash,$(TOP_SYNTH_INPUTS))
+
+$(TOP_WORK)/floorplan.hash: FORCE
+	$(call content_hash,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_WORK)/place.hash: FORCE
+	$(call content_hash,$(TOP_PLACE_INPUTS))
+
+# =============================================================================
+# Stages
+# =============================================================================
+$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.hash
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/clock_period.txt
+	$(TOP_ORFS) synth
+	touch $@
+
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.hash $(TOP_WORK)/synth.done
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_WORK)/place.done: $(TOP_WORK)/place.hash $(TOP_WORK)/floorplan.done
+	$(TOP_ORFS) do-place
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-picture
+top-synth: $(TOP_WORK)/synth.done
+top-floorplan: $(TOP_WORK)/floorplan.done
+top-place: $(TOP_WORK)/place.done
+
+top-picture: $(TOP_WORK)/place.done
+	@mkdir -p runs
+	openroad -python -exit flow/common/placement_picture.py \
+	  $(TOP_PLACED_ODB) runs/torrens_voq_place.png

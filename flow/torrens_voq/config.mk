@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# config.mk : ORFS settings of the torrens_voq flow
+# -----------------------------------------------------------------------------
+VOQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export VOQ_FLOW_DIR = $(VOQ_ROOT)/flow
+
+# =============================================================================
+# Design
+# =============================================================================
+export DESIGN_NAME     = torrens_voq
+export DESIGN_NICKNAME = torrens_voq
+export PLATFORM        = asap7
+
+# The partitions are hardened, so their RTL stays out and their Liberty view
+# makes voq_partition a black box.
+TOP_RTL ?= $(sort $(wildcard $(VOQ_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES = $(VOQ_ROOT)/rtl/voq_pkg.sv \
+                       $(sort $(wildcard $(VOQ_ROOT)/rtl/common/*.sv)) \
+                       $(TOP_RTL)
+export SDC_FILE      = $(VOQ_ROOT)/constraints/torrens_voq/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1067
+
+# =============================================================================
+# Libraries and corners
+# =============================================================================
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+PARTITION_LEF      ?= $(VOQ_ROOT)/build/voq_partition/abstract/voq_partition.lef
+PARTITION_SLOW_LIB ?= $(VOQ_ROOT)/build/voq_partition/abstract/voq_partition_slow.lib
+PARTITION_FAST_LIB ?= $(VOQ_ROOT)/build/voq_partition/abstract/voq_partition_fast.lib
+REGFILE_VIEW        = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(REGFILE_VIEW) $(PARTITION_SLOW_LIB)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_VIEW) $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_VIEW) $(PARTITION_FAST_LIB)
+
+# The register file has no GDS of its own.
+export GDS_ALLOW_EMPTY = fake.*
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+export SYNTH_SCRIPT         = $(VOQ_FLOW_DIR)/common/synth.tcl
+export SYNTH_HDL_FRONTEND   = slang
+export SYNTH_HIERARCHICAL   = 0
+export SYNTH_ARGS           = -noabc
+export ADDER_MAP_FILE       =
+export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+export PRE_FLOORPLAN_TCL = $(VOQ_FLOW_DIR)/torrens_voq/outline.tcl
+export FOOTPRINT_TCL     = $(VOQ_FLOW_DIR)/torrens_voq/floorplan.tcl
+export PDN_TCL           = $(VOQ_FLOW_DIR)/torrens_voq/pdn.tcl
+export POST_PDN_TCL      = $(VOQ_FLOW_DIR)/torrens_voq/bumps.tcl
+
+export VOQ_UTILIZATION    = 0.55
+export VOQ_CELL_GROWTH    = 1.15
+export VOQ_ROW_GAP        = 10.0
+export VOQ_EAST_COLUMN    = 50.0
+export VOQ_TRACK_SHARE    = 0.55
+export VOQ_KEEPOUT        = 40.0
+export VOQ_TABLE_HALO     = 2.16
+export VOQ_TAIL_OFFSET    = 15.0
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+# The top's cells fill about a third of the free area. A low target density
+# spreads the write queues and lane merges, whose wiring sets the congestion.
+export PLACE_DENSITY          = 0.45
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing-driven placement repairs before the scan_en tree exists, on one
+# 38,500-pin net, and stalls as placement repair did. Placement is driven by
+# wire length and congestion only.
+export GPL_TIMING_DRIVEN      = 0
+
+export POST_GLOBAL_PLACE_TCL = $(VOQ_FLOW_DIR)/torrens_voq/fanout_trees.tcl
+export POST_DETAIL_PLACE_TCL = $(VOQ_FLOW_DIR)/torrens_voq/place_checks.tcl
+export VOQ_SDC_FILE          = $(SDC_FILE)

@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# partition_abstract.tcl : one-corner Liberty view and LEF of voq_partition
+# -----------------------------------------------------------------------------
+set platform $::env(PLATFORM_DIR)
+set corner   $::env(VIEW_CORNER)
+set output   $::env(ABSTRACT_DIR)
+
+# =============================================================================
+# Libraries of the corner
+# =============================================================================
+# Only one corner is loaded, because with several the fast view takes the
+# slow clock-to-output and hides hold misses at the top.
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {L R SL} {
+  foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${corner_tag}_nldm_${release}.lib*]
+  }
+}
+
+# The SRAMs have a typical view only, which stands for every corner.
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+read_db $::env(PARTITION_ODB)
+
+# =============================================================================
+# Constraints and parasitics
+# =============================================================================
+# write_timing_model adds the clock port's driving cell to every arc, about
+# 25 ps, which makes hold at the top look better than flat timing. The
+# functional constraints are therefore read with the driving cell kept off clk.
+rename set_driving_cell set_driving_cell_on_ports
+proc set_driving_cell { args } {
+  set ports {}
+  foreach port [lindex $args end] {
+    if { [get_name $port] ne "clk" } {
+      lappend ports $port
+    }
+  }
+  set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
+}
+read_sdc $::env(PARTITION_SDC)
+
+# The placed partition has no clock tree yet. Its clock wires get no
+# resistance or capacitance, so registers on the ungated clock are clocked at
+# the clk pin as with an ideal clock, rather than through one unbuffered
+# 3,000-pin net. Registers behind clock gates keep the gates' delay.
+source $platform/setRC.tcl
+set_wire_rc -clock -resistance 0 -capacitance 0
+estimate_parasitics -placement
+
+# =============================================================================
+# Views
+# =============================================================================
+write_timing_model -library_name voq_partition_$corner -cell_name voq_partition \
+  $output/voq_partition_$corner.lib
+
+# The placed partition has no signal wires yet, so every layer that it uses
+# is blocked over its whole area.
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $output/voq_partition.lef
+}

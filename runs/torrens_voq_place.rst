@@ -1,0 +1,192 @@
+.. ----------------------------------------------------------------------------
+.. torrens_voq_place.rst : top flow brought to a legal placement
+.. ----------------------------------------------------------------------------
+
+=========================================
+Run Record: torrens_voq to Placement
+=========================================
+
+1 Runs
+======
+
+The top RTL was synthesized with the partitions as black boxes and taken
+through floorplan, power grid and placement. Runs 1 and 2 used four banks per
+partition and a hand-written view of the partition. Run 3 used three banks
+per partition and the view that ``make partition-abstract`` writes, one
+corner a session. Run 3 started while the partition's own 3-bank placement still
+stopped in its placement checks (macros outside its core), so run 3's view
+was written from a resized global placement (``3_4_place_resized.odb``). The
+partition flow has since placed the 3-bank partition legally (partition run
+4 in ``voq_partition_place.rst``), and ``make partition-abstract`` now writes
+the view from that database. The outline and
+pins are those of the partition's floorplan, but every partition timing
+figure below is an estimate.
+
+The runs are listed in the following table. Overflow is that of a global
+route (M2 to M7, adjustment 0.25) on the database after global placement.
+
+=====  =========  =============  ========  ========  =========  =========  =====================
+Run    Banks      Stage reached  Cells     Die (um)  Overflow   WNS (ps)   Result
+=====  =========  =============  ========  ========  =========  =========  =====================
+1      4          floorplan      135,097   --        --         --         TAP flops, see run 2
+2      4          global place   122,074   499x444   57,114     --         repair stopped
+3      3          legal place    115,504   446x423   8,332      -730.1     placed, timing missed
+=====  =========  =============  ========  ========  =========  =========  =====================
+
+2 Causes
+========
+
+**Repair on scan_en.** After the scan swap, ``scan_en`` is one net with about
+38,500 pins. The floorplan's ``repair_timing`` spent 500 s at a WNS of
+-77,988 ps on SE pins, which no sizing can mend. Marking the net
+``dont_touch`` did not help placement repair. Run on run 2's database,
+``repair_design`` still stalled with 20,695 nets left, and a stack sample
+showed why::
+
+  pdr::primDijkstra
+  stt::SteinerTreeBuilder::makeSteinerTree
+  est::EstimateParasitics::updateParasitics
+  rsz::RepairDesign::repairNet
+
+Each resized scan flop invalidates the parasitics of the whole net, and its
+Steiner tree is built again from 38,500 points. Timing-driven global placement
+runs the same repair in each timing pass, which fits the hang of the earlier
+timing-driven attempt.
+
+**Core reset.** Synthesis buffered the synchronized core reset (about 2,400
+sinks) without locations. After placement repair on run 2's database, its
+worst path passed ten stages and reached a partition's ``rst_n`` at 1,023 ps,
+where the partition's budget leaves 700 ps.
+
+**Congestion.** A global route of run 2's placement overflowed on the
+horizontal layers (M2 30,714, M4 22,073), in a band around the head tables at
+the spine's centre. The nets there were mostly partition returns
+(``ret_cell``) and write buses (``wr_cell``). The four head tables stood as a
+2 x 2 block 56 um tall, blocking M1 to M4 across the one column that every
+crossing wire must pass. The west end, with the same block of tail tables,
+did not overflow.
+
+3 Fixes
+=======
+
+* ``flow.sdc`` sets a false path from ``scan_en``. It switches only under the
+  10 ns shift clock and is timed in the ``shift`` mode at sign-off.
+* ``fanout_trees.tcl`` runs after global placement. It gives ``scan_en`` a
+  placed tree (38,319 pins, 4 levels, 2,340 buffers), groups cut by halving
+  along the longer side, BUFx4 leaves of 24 and BUFx8 above. It removes the
+  core reset's synthesis buffers back to the synchronizer (289 of them in
+  run 2's netlist) and builds the same kind of tree on each net behind the
+  flop and its inverter (1,170 and 1,061 pins, 72 buffers each). Placement
+  repair then took 93 s.
+* The head tables stand in one row of two back-to-back pairs at the spine's
+  centre, with a 10.8 um channel between the pairs for facing pins. The
+  spine height adds the M4 tracks that the row takes (18.5 um), which gives
+  146.07 um for 2,558 crossing wires.
+* The target density fell from 0.55 to 0.45. The top's cells fill 31% of the
+  free area.
+* The global-route layer adjustments stay at the platform's 0.25. The
+  overflow sat on M2 and M4 at one place, which a lower adjustment would
+  only hide.
+* Timing-driven global placement stays off. It repairs before the trees
+  exist, so it would meet the 38,500-pin net again, and a repair pass takes
+  1.5 to 2.5 minutes even without it.
+* The top has its own ``place_checks.tcl``. It accepts exactly three kinds of
+  unconstrained pin: the reset ports and their synchronizers' first stages,
+  which are bounded by ``set_max_delay`` alone, the SE pins behind the false
+  path, and the scan outputs, which have no driver until the chains are
+  stitched (38,332 in all). Anything else still fails it.
+* The tables' placement blockages are gone. Taps and end caps are placed in
+  every row, and run 3's first detailed placement failed with
+  ``[WARNING DPL-0004] Placed in rows check failed (898)`` where the 2.16 um
+  blockages covered rows that the 1.08 um macro halo had left. The rows'
+  halo now keeps the strip clear. Run 3 was finished by removing the two
+  blockages from its resized database and repeating detailed placement, so
+  its global placement still had them. That repeat ran with
+  ``SKIP_REPORT_METRICS=1``, because the power estimate in the metrics report
+  takes about 8 minutes a stage at this size.
+
+4 Results
+=========
+
+The effect of the fixes is given in the following table.
+
+==========================================  ==================  ==================
+Item                                        Run 2               Run 3
+==========================================  ==================  ==================
+Floorplan timing repair                     500 s               25 s
+Global placement (threads)                  22.5 min (4)        26.2 min (8)
+Weighted routing congestion, best           1.43                1.33
+Global-route overflow, M2 / M4 / M6         30,714 / 22,073 /   3,681 / 3,605 /
+                                            2,649               961
+Placement repair                            stopped, 10,695     93 s
+                                            nets left
+Legal placement                             no                  yes
+==========================================  ==================  ==================
+
+Run 3's detailed placement is legal (``[INFO FLW-0941] place checks:
+constraints, macros and supplies are clean``). Its timing at the slow corner
+with placement parasitics, from the flow's own report
+(``3_place_timing.rpt``), is::
+
+  worst slack max -730.1
+  tns max -862673.4
+
+Of 3,593 failing endpoints, 539 fail only through the core reset. Without the
+reset's paths the worst slack is -295.9 ps and the TNS -317,704 ps, led by
+``lane1_ready`` into the 288 bits of ``lane1_cell`` (8 stages). That figure
+comes from a separate session on the same database with the reset's flop left
+out, not from the flow.
+
+The ten worst paths are listed in the following table. Stages count the cells
+on the data path, buffers included.
+
+=====  ==========  ====================  ==========================  ======
+Rank   Slack (ps)  Start                 End                         Stages
+=====  ==========  ====================  ==========================  ======
+1      -730.1      ``core_rst_n`` flop   ``lane0_valid``             14
+2      -647.2      ``core_rst_n`` flop   ``lane1_valid``             14
+3      -585.5      ``core_rst_n`` flop   ``lane3_valid``             12
+4      -535.0      ``core_rst_n`` flop   ``lane1_cell[38]`` flop     17
+5      -534.4      ``core_rst_n`` flop   ``lane1_cell[41]`` flop     17
+6      -534.2      ``core_rst_n`` flop   ``lane1_cell[36]`` flop     17
+7      -533.9      ``core_rst_n`` flop   ``lane1_cell[35]`` flop     17
+8      -532.1      ``core_rst_n`` flop   ``lane1_cell[13]`` flop     16
+9      -531.5      ``core_rst_n`` flop   ``lane1_cell[39]`` flop     17
+10     -529.9      ``core_rst_n`` flop   ``lane1_cell[37]`` flop     17
+=====  ==========  ====================  ==========================  ======
+
+On path 4 the reset reaches the leaf of its second tree at 710 ps. The two
+trees run in series because the reset's one inverter was a leaf of the first
+tree. The rest of the path is logic in front of the lane's output register.
+
+``signoff run signoff/torrens_voq.toml --early`` on run 3's ``3_place.odb``,
+with the views of section 1 given by ``-D partition_views``, passed lock,
+placement (taps of all 128,068 cells in rows), exceptions, constrained and
+sdc in 14 minutes, and ended with ``SIGNOFF PARTIAL``. Its notes name the 8
+undriven scan outputs and the three resets that only ``set_max_delay``
+bounds.
+
+5 Open Items
+============
+
+* The inverter of the reset should stand next to its flop, so that both
+  polarities get one tree from the root instead of two in a row.
+* ``lane<l>_ready`` drives the pop of 288 output bits within the 505 ps that
+  its input delay leaves. A registered ready at the lane output would remove
+  that path.
+* The core reset needs replicas in the RTL. The synchronizer's last flop
+  gates ``in*_ready`` and ``lane*_valid`` and drives the partitions'
+  ``rst_n``, and its trees alone take 710 ps on path 4, more than the 505 ps
+  that the lane outputs allow. Copies of the last stage, one at each
+  partition and at each group of ports, all sampling the first stage, would
+  add no reset latency. Synthesis merges equal registers, so the copies need
+  a keep attribute.
+* The remaining overflow lies in a strip over the head tables' pin channel
+  and the channel mouths between the partitions. A wider pin channel, or the
+  two head pairs moved apart on either side of the partitions' channel, are
+  the next trials.
+* The partition's placement at three banks must pass its own checks. The
+  abstract then comes from its ``3_place.odb``, which changes neither the
+  LEF nor the top's synthesis.
+* Clock tree, routing, hold, IR drop and the sign-off modes' slack were not
+  run. Global placement still ends with ``could not reach target``.
