@@ -273,8 +273,9 @@ The partition is 1.4:1 and its pins lie on its spine-facing edge, on M3 and
 M5. Its macros form one row along the far edge. The two data macros of a bank
 are mirrored (MY and R0) so that their pins face one shared channel, and the
 link macros of two neighbouring banks are stacked between the pairs. The
-outlines are derived from the synthesized area at 54% utilization in the
-Torrens-VOQ Floorplan document.
+partition's outline is derived from its synthesized area at 54% utilization
+in the Torrens-VOQ Partition Floorplan, and the die from the partition's
+outline and the wires that cross the spine in the Torrens-VOQ Top Floorplan.
 
 7 Power Grid and IR Drop
 ========================
@@ -312,8 +313,8 @@ timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, and 10% on the
 macros, which have a typical view only. A TAP that changes ``tdo`` on the
 falling edge of TCK has no time left within the 10 ns budget, so ``tdo`` is
 launched on the rising edge. The partition's port budgets follow from its
-registered boundary and are derived in the Torrens-VOQ Partition Budgets
-document.
+registered boundary and are derived in the Torrens-VOQ Partition Port
+Budgets.
 
 9 Size and Bank Count
 =====================

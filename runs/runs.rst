@@ -23,10 +23,14 @@ voq_partition, run 2      4       placed         +22       0        \-      \-  
 voq_partition, run 3      4       placed         +27       0        \-      \-        \-     4,041 um2
 voq_partition, run 4      3       placed         +53.4     0        \-      \-        \-     3,328 um2
 torrens_voq, run 1        4       floorplan      \-        \-       \-      \-        \-     \-
-torrens_voq, run 2        4       global place   \-        \-       \-      \-        \-     22,461 um2
+torrens_voq, run 2        4       global place   \-        \-       \-      57,114    \-     22,461 um2
+torrens_voq, run 3        3       placed         -730.1    -862673  \-      8,332     \-     see record
 ========================  ======  =============  ========  =======  ======  ========  =====  ==========
 
 The partition runs are described in ``voq_partition_place.rst`` and the top
 runs in ``torrens_voq_place.rst``. The top's runs 1 and 2 rest on a
 hand-written view of the 4-bank partition and stopped before a legal
-placement, so they have no timing.
+placement, so they have no timing. Run 3 rests on a view of the 3-bank
+partition written from its resized global placement, so its partition
+timing is an estimate. Overflow is that of a trial global route after
+placement.

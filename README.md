@@ -17,20 +17,23 @@ top's spine.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized, the partition is
-placed at the specification's clock, and the top is being brought to a legal
-placement. Routing, the clock trees, GDS and the sign-off runs in every mode
-are the next work. The open items with their figures are listed in
-`signoff/pending`.
+The design is not signed off. Both levels are synthesized and placed legally.
+The partition meets the specification's clock at placement. The top misses
+it by 730 ps, on the core reset tree and on `lane_ready` into the lane
+output registers, and both call for RTL changes (a replicated reset and a
+registered `lane_ready`). The clock trees, routing, GDS and the sign-off runs
+in every mode are the next work. The open items with their figures are
+listed in `signoff/pending`.
 
 The table below gives the specification's targets against what was measured.
-Figures come from commit `b415446` and later commits of the same day, and
-each names the run that made it.
+The RTL of every figure is that of commit `b415446`, the partition's flow
+that of `c44d210` and the top's flow that of `8835673`. Each figure names the
+run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 1.067 ns | partition placed at SS, worst setup slack +53.4 ps (ideal clock) | `runs/voq_partition_place.rst`, run 4 |
-| Top placement | within 5% of the period | not reached yet | `runs/torrens_voq_place.rst` |
+| Top placement | within 5% of the period (-53 ps) | legal placement, worst setup slack -730.1 ps at SS, TNS -862,673 ps | `runs/torrens_voq_place.rst`, run 3 |
 | Setup and hold in all three modes, 5% OCV | closed | not run (no clock tree or routing yet) | |
 | Uncertainty 32 ps setup, 8 ps hold; port budgets | in the constraints | `signoff --early`: sdc, constrained, exceptions pass at both levels | `build/signoff/*.early` |
 | SLVT share | at most 35% | 24.0% of the placed partition's cells | run 4 |
