@@ -96,7 +96,7 @@ Rate of one queue                            At most one cell every 8 cycles
 Rate of one lane                             At most one cell per cycle
 Cells held in the banks                      2,816 (BANKS x 256 - 256)
 Cells held in each lane's output FIFO        At most 12
-Latency, empty buffer, lane ready            About 16 cycles (not guaranteed)
+Latency, empty buffer, lane ready            About 18 cycles (not guaranteed)
 ===========================================  ==================================
 
 A queue drains at most one cell every 8 cycles because its head pointer for
