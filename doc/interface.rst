@@ -240,7 +240,7 @@ other   BYPASS        1       As BYPASS
 The TAP acts on Update-IR and Update-DR at the rising edge of ``tck``, and
 ``tdo`` is 0 outside the Shift-IR and Shift-DR states.
 
-A BIST run tests all 56 memories with a March C- algorithm at the core clock.
+A BIST run tests all 44 memories with a March C- algorithm at the core clock.
 It starts only while BIST is armed (register BIST_ARM). Software must write
 BIST_ARM only after STATUS.initialized reads 1, because a write in the first
 cycles after a core reset can be lost. From an accepted request until the next

@@ -22,16 +22,17 @@ Switching" (Prakash, 2004), chapter 2. Each cycle a parallel request-grant
 matching picks conflict-free bank reads for the lanes. The output-queue
 emulation of that work is not used.
 
-The design has two levels. The partition ``voq_partition`` holds four banks
-with their write and read crossbars. It is hardened once and placed four
+The design has two levels. The partition ``voq_partition`` holds three banks
+(``BANKS_PER_PARTITION``, set in section 9) with their write and read
+crossbars. It is hardened once and placed four
 times. The top ``torrens_voq`` holds the queue tables, the allocator, the read
 scheduler, the lane outputs, the register ring, the test access port and the
 memory BIST control. The external behaviour is specified in the Torrens-VOQ
 Interface document, which is the reference for verification.
 
 The implementation is ASAP7 with OpenROAD-flow-scripts. The memories are the
-platform's ``fakeram_256x128`` (32), ``fakeram_256x64`` (16) and
-``fakeregfile_64x64`` (8), 56 in all.
+platform's ``fakeram_256x128`` (24), ``fakeram_256x64`` (12) and
+``fakeregfile_64x64`` (8), 44 in all with 12 banks.
 
 2 Queues and Slots
 ==================
@@ -107,10 +108,10 @@ Unit                   Level      Function
 ``bist_controller``    top        Two-port March C- of the 8 table macros, partition start
 ``status_counters``    top        Occupancy, parity error count, fatal status
 ``write_crossbar``     partition  Per bank, the write bus that addresses it
-``cell_bank`` x4       partition  Two 256x128 data macros and one 256x64 link macro
-``free_list`` x4       partition  256-bit free bitmap, find-first, tokens under credit
+``cell_bank`` x3       partition  Two 256x128 data macros and one 256x64 link macro
+``free_list`` x3       partition  256-bit free bitmap, find-first, tokens under credit
 ``read_crossbar``      partition  Per lane, the bank that the command addresses, parity check
-``bist_engine``        partition  March C- of the partition's 12 macros
+``bist_engine``        partition  March C- of the partition's 9 macros
 =====================  =========  ==========================================================
 
 4 Pipelines
@@ -131,9 +132,12 @@ Cycle      Write path
 =========  ====================================================================
 W0         Ingress register loads the cell when valid and ready are both 1
 W1         Tail table samples the queue address
-W2         Tail data with bypass from the previous cycle, hash and probe for
-           ``S'``, tail table write, entry into the write queue
-E-6        Write arbiter commits the port's write to bank b at edge E
+W2         Tail data with bypass from the two previous cycles, probe for
+           ``S'`` from the start bank stored in the tail word
+W3         Tail table write, entry into the write queue, hash of the start
+           bank for the cell after next
+E-6        Write arbiter commits the port's write to bank b at edge E, at
+           the earliest at edge 4 (W3 + 1)
 E-5, E-4   Bank mask for edge E reaches the scheduler (visible in cycle E-4)
 E-2        Queue count rises. Write bus register at the top
 E-1        Partition input register
@@ -147,9 +151,12 @@ write. The first request that sees it reads at E+3. A count raised at E-4
 would let the pick of a match that won bank b for another queue of the same
 lane read the new queue's slot in bank b at E-1, before its cell is written.
 
-A cell stays in the top's storage from W0 to the write bus register at E-2,
-at least 7 cycles, plus its wait for a bank. Each port's write queue therefore
-holds 10 cells. Four entries would cap a port at 4/7 = 0.57 cells per cycle.
+The tail table is written in W3 rather than W2, and the tail word carries
+the start bank of the next allocation, hashed one cell ahead. This keeps the
+hash out of the W2 path, which already holds the register file's read and the
+probe. A cell stays in the top's storage from W0 to the write bus register at
+E-2, at least 8 cycles, plus its wait for a bank. Each port's write queue therefore
+holds 10 cells. Four entries would cap a port at 4/8 = 0.5 cells per cycle.
 
 4.2 Read Path and Head-Pointer Loop
 -----------------------------------
@@ -192,8 +199,11 @@ cycle, so three rules keep overlapping matches consistent:
   its head in that bank, because the busy bit of the first pick is not yet
   visible to those matches.
 
-A queue makes at most one read every 8 cycles, so one queue drains at most
-0.125 cells per cycle. The throughput target is stated for destinations
+The pick is registered, so the count falls at the edge after R2. The busy
+bit is set at R2 itself, so no later pick sees the queue before its count has
+fallen. A cell that enters an empty queue is counted one edge later than
+E-2, which only delays its first pick. A queue makes at most one read every
+8 cycles, so one queue drains at most 0.125 cells per cycle. The throughput target is stated for destinations
 uniform over all 64 values of ``d``.
 
 The lane FIFO covers the credit loop, from the credit taken at R0 to the
