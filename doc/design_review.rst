@@ -38,9 +38,11 @@ file.
        next slot. Four ports probing in turn came to about 43 gate levels.
      - S
      - Each port probes only its own token cache and accepts only against an
-       unpromised token. Idle caches give tokens back near full.
+       unpromised token. Near full, an idle port hands its token to a waiting
+       port, after one cycle with its ready at 0, so the hand-over never
+       waits on an acceptance from the pin.
      - Testbench run ``test=fill`` (passes, 2,864 cells from four ports and
-       from one). Placed timing of W2 at SS is not measured yet.
+       from one). Placed timing of W2 at SS in the top's placed run 5.
    * - DR-3
      - At 20 banks a head in bank 17 was seen as bank 1, and a 12-bit count
        wrapped at 4,096 cells.

@@ -106,7 +106,10 @@ cells per cycle, and the port's ready falls as the buffer fills.
 
 When the banks are full, ``in<p>_ready`` is 0 on every port until cells leave.
 No port can hold back another when it is idle, so the full capacity can be
-reached from any single port.
+reached from any single port. A port that offered no cell in the last cycle
+and holds a free entry of a bank that has no other free entry left hands it
+to a port that is waiting for one. It holds ``in<p>_ready`` at 0 for one
+cycle before each such hand-over, and only while another port is waiting.
 
 4 Requests That Meet
 ====================
@@ -129,12 +132,14 @@ Two lanes want one bank                              One is served per edge. The
 Lane not ready                                       Cells wait in the lane FIFO and in the banks
 Configuration write during traffic                   Takes effect within 64 core cycles. No cell is lost
                                                      or reordered
-BIST requested during traffic, BIST armed            Ports and lanes close at once (ready and valid 0).
-                                                     Cells still in the buffer are lost. A core reset ends
-                                                     the BIST and reopens the ports
+BIST requested during traffic, BIST armed            Ports and lanes close one cycle after the request is
+                                                     accepted (ready and valid 0). Cells still in the
+                                                     buffer are lost. A core reset ends the BIST and
+                                                     reopens the ports
 BIST requested, BIST not armed                       Ignored. Traffic continues
-Link parity error on a read                          Fatal. The cell is delivered, no further cell is
-                                                     accepted or read, STATUS.fatal is set until core reset
+Link parity error on a read                          Fatal. The cell is delivered, STATUS.fatal is set
+                                                     until core reset, no further cell is read, and the
+                                                     ports close one cycle after fatal is set
 Payload parity error on a read                       The cell is delivered and PARITY_ERRORS counts it
 ===================================================  =========================================================
 
@@ -150,8 +155,10 @@ Reset       Effect
 rst_n       All queues are emptied and every cell in the buffer is lost. ``rst_n`` passes a
             two-stage synchronizer, whose output asserts at the second ``clk`` edge that
             samples it low. ``in<p>_ready`` and ``lane<l>_valid`` fall just after that edge,
-            so transfers can still complete at the first two edges and none from the third
-            on. The logic enters reset at the fourth. After release an initialization sweep
+            so transfers can still complete at the first two edges. Each port and lane has
+            its own synchronizer copy, and when ``rst_n`` falls close to an edge a copy can
+            close its port or lane one edge later, after the third. No transfer completes
+            from the fourth edge on, at which the logic enters reset. After release an initialization sweep
             of about 70 cycles sets up the queues. ``in<p>_ready`` then rises, and the first
             cell offered is accepted at the first edge at which ready is 1. The ring
             configuration is kept
@@ -215,7 +222,8 @@ Addr     Name            Access  Reset    Function
 
 CONTROL and HASH_SEED are held in the ring domain and cross to the core as
 whole words by a request and acknowledge handshake. A port whose enable is 0
-holds ``in<p>_ready`` at 0 and accepts nothing. The status registers cross
+holds ``in<p>_ready`` at 0 and accepts nothing, from the cycle after the
+core takes the new word. The status registers cross
 back the same way, so a read returns a value at most 64 core cycles old.
 A ring reset sets STATUS, OCCUPANCY and PARITY_ERRORS to 0x0000, and they
 keep that value until the core, once out of reset, sends its next status
@@ -250,8 +258,8 @@ The TAP acts on Update-IR and Update-DR at the rising edge of ``tck``, and
 A BIST run tests all 44 memories with a March C- algorithm at the core clock.
 It starts only while BIST is armed (register BIST_ARM). Software must write
 BIST_ARM only after STATUS.initialized reads 1, because a write in the first
-cycles after a core reset can be lost. From an accepted request until the next
-core reset, ``in<p>_ready`` and ``lane<l>_valid`` stay 0. The reads and writes
+cycles after a core reset can be lost. From the cycle after an accepted request
+until the next core reset, ``in<p>_ready`` and ``lane<l>_valid`` stay 0. The reads and writes
 in flight are allowed 64 cycles to finish, and the engines then take the
 memories. When the run ends, BIST_STATUS shows done, and fail if any memory
 gave a wrong word. The run takes about 3,000 core cycles. A BIST_START while a

@@ -244,18 +244,29 @@ assertion would change them inside the neighbours' setup window. The TAP
 resets asynchronously from ``trst_n``, because TCK may be stopped while
 ``trst_n`` is low, and it is not scanned.
 
-The synchronized core reset ``core_rst_n`` is sampled by twelve replica
+The synchronized core reset ``core_rst_n`` is sampled by ten replica
 registers, one for each partition's ``rst_n`` and one each for the write path,
-the read path, the BIST controller, the TAP's core side, the status counters,
-the ring's core side, the port gate and the lane gate. Each unit is reset from
-its own replica, which is placed at the unit and drives a placed buffer tree,
-with one inverter beside it for the loads of the other polarity. A single
-reset net over the die took 710 ps through two trees in series in the top's
-placed run 3. The replicas carry the keep attribute, because synthesis would
-otherwise merge them. ``in*_ready`` is ANDed with ``core_rst_n`` and the port
-replica, and ``lane*_valid`` and ``lane*_ready`` with ``core_rst_n`` and the
-lane replica, so the gate closes at the synchronizer's edge and stays closed
-until the units have left reset.
+the read path, the BIST controller, the TAP's core side, the status counters
+and the ring's core side. Each unit is reset from its own replica, which is
+placed at the unit and drives a placed buffer tree, with one inverter beside
+it for the loads of the other polarity. A single reset net over the die took
+710 ps through two trees in series in the top's placed run 3. The replicas
+carry the keep attribute, because synthesis would otherwise merge them.
+
+Each port and each lane has a gate of its own next to its pins. The gate
+takes ``rst_n`` through a two-stage synchronizer copy of its own, which falls
+at the same edge as ``core_rst_n``, and from an enable register. A port's
+enable samples ``core_rst_n`` with the port's CONTROL bit, ``init_done``, the
+fatal error and the BIST hold, and a lane's enable samples ``core_rst_n`` and
+the BIST hold. ``in*_ready`` is the port's ready ANDed with both, and
+``lane*_valid`` and ``lane*_ready`` are ANDed with the lane's copy and
+enable. The enables close a port or lane one cycle after the BIST hold or
+the fatal error is set, or after a CONTROL bit is cleared. A gate that took ``core_rst_n`` itself placed one far register
+between each pin and the rest of the die, which left 600 ps of setup slack
+missing at ``lane*_valid`` in the top's placed run 4. When ``rst_n`` falls
+close to a clock edge, a copy can resolve one edge after ``core_rst_n``. Its
+gate then closes at edge 3 of the following table, which is still before the
+units enter reset.
 
 The core reset is followed edge by edge in the following table. Edges count
 from the first ``clk`` edge that samples ``rst_n`` low (assertion) or high
@@ -265,16 +276,18 @@ from the first ``clk`` edge that samples ``rst_n`` low (assertion) or high
 Edge    Assertion                                   Release
 ======  ==========================================  ==========================================
 1       First synchronizer stage samples            First synchronizer stage samples
-2       ``core_rst_n`` falls, ready and lane valid  ``core_rst_n`` rises, the gate stays
-        fall just after                             closed
-3       Replicas fall, no transfer completes        Replicas rise, the units are reset a last
-                                                    time and the gate opens
+2       ``core_rst_n`` and the gate copies fall,    ``core_rst_n`` and the copies rise, the
+        ready and lane valid fall just after        gates stay closed
+3       Replicas and enables fall, no transfer      Replicas and enables rise, the units are
+        completes                                   reset a last time and the gates open
 4       Units are in reset                          Units run, ready and lane valid are 0 from
                                                     their reset values until the sweep ends
 ======  ==========================================  ==========================================
 
-Transfers complete at edges 1 and 2 only. A reset sampled low at a single edge
-resets the units at edge 4 only, and the gate is closed at edges 3 and 4.
+Transfers complete at edges 1 and 2 only, and at edge 3 on a port or lane
+whose copy resolved one edge late. A reset sampled low at a single edge
+resets the units at edge 4 only. Every gate is closed at edge 4, and at edge 3
+as well unless its copy missed the single low sample.
 
 The effect of each reset alone, and the first access after it, are specified
 in the Torrens-VOQ Interface document, section 5. A BIST run ends with a core

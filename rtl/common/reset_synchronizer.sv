@@ -14,6 +14,9 @@ module reset_synchronizer #(
   // neighbour's setup window.
   logic [STAGES-1:0] stage;
 
+  // Kept, so that synthesis does not merge the copies that drive separate
+  // groups of ports from one reset into a single register chain.
+  (* keep *)
   always_ff @(posedge clk) begin
     stage <= {stage[STAGES-2:0], rst_in_n};
   end

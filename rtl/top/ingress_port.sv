@@ -33,8 +33,11 @@ module ingress_port
   output logic                consume,
   output logic [BANK_W-1:0]   start_bank,
   input  logic [SLOT_W-1:0]   next_slot,
-  input  logic                token_ok_next,
-  input  logic                room_next,
+  input  logic                token_ok_if_promise,
+  input  logic                token_ok_if_idle,
+  input  logic                lending,
+  input  logic                room_if_accept,
+  input  logic                room_if_idle,
 
   // Tail table
   output logic                table_read_enable,
@@ -50,6 +53,22 @@ module ingress_port
   output logic [SLOT_W-1:0]   entry_next,
   output logic [5:0]          entry_dest
 );
+
+  // --------------------------------------------------------------------------
+  // Checks run only once the unit has seen its reset, so that a simulation
+  // that starts from random register values does not trip them first. The
+  // register drives nothing else, so synthesis removes it. Its start value
+  // is the point of it, so the lint rule against one is off for this line.
+  // --------------------------------------------------------------------------
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // Tail word: reserved slot of the next cell, the start bank for the slot
   // after it, and the next cell's sequence number
@@ -96,6 +115,10 @@ module ingress_port
   // Handshake and pipeline registers
   // --------------------------------------------------------------------------
   logic                  ready;
+  (* keep *)
+  logic                  ready_if_accept;
+  (* keep *)
+  logic                  ready_if_idle;
   logic                  w1_valid;
   logic                  w1_init;
   logic [5:0]            w1_dest;
@@ -111,6 +134,8 @@ module ingress_port
   logic [SLOT_W-1:0]     w3_slot;
   logic                  near_select;
   logic                  bypass_select;
+  logic                  near_select_bank;
+  logic                  bypass_select_bank;
   logic [63:0]           bypass_word;
   logic                  near_match;
   logic                  far_match;
@@ -121,8 +146,9 @@ module ingress_port
   logic [SEQUENCE_W-1:0] sequence_after;
 
   // The enable comes from registers in the top and closes the port in the
-  // same cycle, so the acceptance seen here always matches the port.
-  assign in_ready = ready && port_enable;
+  // same cycle, so the acceptance seen here always matches the port. A port
+  // that lends a token to another port accepts nothing in that cycle.
+  assign in_ready = ready && port_enable && !lending;
   assign accept   = in_valid && in_ready;
   assign promise  = accept || inject;
   assign pending  = {w2_valid, w1_valid};
@@ -131,6 +157,13 @@ module ingress_port
 
   assign table_read_enable  = w1_valid && !w1_init;
   assign table_read_address = w1_dest;
+
+  // Next ready is formed for both outcomes of this cycle's acceptance, which
+  // arrives last from the pin, and the acceptance picks one. The keep
+  // attribute holds that order through synthesis. The sweep injects only
+  // before init_done, so a promise is then an acceptance.
+  assign ready_if_accept = init_done && token_ok_if_promise && room_if_accept;
+  assign ready_if_idle   = init_done && token_ok_if_idle && room_if_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,7 +179,7 @@ module ingress_port
       bypass_select <= 1'b0;
       init_valid    <= 1'b0;
     end else begin
-      ready         <= init_done && token_ok_next && room_next;
+      ready         <= accept ? ready_if_accept : ready_if_idle;
       offering      <= in_valid && port_enable;
       w1_valid      <= promise;
       w1_init       <= inject;
@@ -191,6 +224,16 @@ module ingress_port
   assign near_match = w2_valid && w2_dest == w1_dest;
   assign far_match  = w3_valid && w3_dest == w1_dest;
 
+  // The start bank takes its selects from copies of their own, so that the
+  // probe does not wait for the buffering of the 64-bit select. The copies
+  // have no reset, which would let synthesis merge them with the originals,
+  // and need none, because the probe is used only with w2_valid.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    near_select_bank   <= w1_valid && !w1_init && near_match;
+    bypass_select_bank <= w1_valid && (w1_init || far_match);
+  end
+
   always_ff @(posedge clk) begin
     if (w1_init) begin
       bypass_word <= tail_word('1, reduce(w1_key), '0);
@@ -205,7 +248,9 @@ module ingress_port
   // The start bank was hashed when the word was written, so only the probe
   // lies between the table and the next slot.
   assign tail          = near_select ? w3_word : bypass_select ? bypass_word : table_read_data;
-  assign start_bank    = tail[START_LSB +: BANK_W];
+  assign start_bank    = near_select_bank ? w3_word[START_LSB +: BANK_W]
+                       : bypass_select_bank ? bypass_word[START_LSB +: BANK_W]
+                       : table_read_data[START_LSB +: BANK_W];
   assign tail_sequence = tail[SEQUENCE_LSB +: SEQUENCE_W];
   assign consume       = w2_valid;
 
@@ -227,5 +272,11 @@ module ingress_port
   assign entry_slot  = w3_slot;
   assign entry_next  = w3_word[SLOT_W-1:0];
   assign entry_dest  = w3_dest;
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!init_done || !inject);
+    end
+  end
 
 endmodule

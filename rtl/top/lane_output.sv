@@ -21,8 +21,24 @@ module lane_output
   output logic [CELL_W-1:0]                     lane_cell,
   output logic [DESC_W-1:0]                     lane_desc,
   input  logic                                  lane_ready,
-  output logic                                  deliver
+  output logic                                  delivered
 );
+
+  // --------------------------------------------------------------------------
+  // Checks run only once the unit has seen its reset, so that a simulation
+  // that starts from random register values does not trip them first. The
+  // register drives nothing else, so synthesis removes it. Its start value
+  // is the point of it, so the lint rule against one is off for this line.
+  // --------------------------------------------------------------------------
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // The output register is one entry of the FIFO
   localparam int STORE_DEPTH = LANE_FIFO_DEPTH - 1;
@@ -109,14 +125,19 @@ module lane_output
   // written at the write pointer even when it goes straight to the output.
   // The lane's credits keep that entry free, except in a full store, whose
   // head then leaves at the same edge.
+  // The valid is held twice. The port copy serves the pin and the output
+  // register's enable beside it, and the original serves the FIFO, so that
+  // lane_ready does not travel to the FIFO and back.
+  logic output_valid;
   logic output_open;
+  logic port_open;
   logic load;
   logic push;
   logic pop;
 
-  assign deliver     = lane_valid & lane_ready;
-  assign output_open = ~lane_valid | lane_ready;
-  assign load        = output_open & next_valid;
+  assign output_open = ~output_valid | lane_ready;
+  assign port_open   = ~lane_valid | lane_ready;
+  assign load        = port_open & next_valid;
   assign pop         = output_open & ~store_empty;
   assign push        = held_cell_valid & ~(output_open & store_empty);
 
@@ -141,7 +162,7 @@ module lane_output
       write_pointer <= STORE_DEPTH'(1);
       read_pointer  <= STORE_DEPTH'(1);
       store_fill    <= '0;
-      lane_valid    <= 1'b0;
+      output_valid  <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= {write_pointer[STORE_DEPTH-2:0], write_pointer[STORE_DEPTH-1]};
@@ -150,7 +171,7 @@ module lane_output
         read_pointer <= {read_pointer[STORE_DEPTH-2:0], read_pointer[STORE_DEPTH-1]};
       end
       if (output_open) begin
-        lane_valid <= next_valid;
+        output_valid <= next_valid;
       end
       if (push && !pop) begin
         store_fill <= {store_fill[STORE_DEPTH-2:0], 1'b1};
@@ -160,9 +181,31 @@ module lane_output
     end
   end
 
+  // Delivery
+  // The delivery is registered here, beside lane_ready, for the credit
+  // return and the status count at the far end of the spine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivered <= 1'b0;
+    end else begin
+      delivered <= output_valid & lane_ready;
+    end
+  end
+
+  // Port copy of the valid
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else if (port_open) begin
+      lane_valid <= next_valid;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!push || pop || !store_full);
+      assert (lane_valid == output_valid);
     end
   end
 

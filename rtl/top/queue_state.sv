@@ -11,8 +11,8 @@ module queue_state
   input  logic                                          clk,
   input  logic                                          rst_n,
 
-  input  logic [PORTS-1:0]                              enqueue_valid,
-  input  logic [PORTS-1:0][5:0]                         enqueue_dest,
+  input  logic [PORTS-1:0]                              enqueue_early_valid,
+  input  logic [PORTS-1:0][5:0]                         enqueue_early_dest,
 
   input  logic [PORTS-1:0]                              init_valid,
   input  logic [PORTS-1:0][5:0]                         init_dest,
@@ -22,9 +22,6 @@ module queue_state
   input  logic [LANES-1:0][LANE_QUEUES-1:0]             pick_queue,
   input  logic [LANES-1:0][BANK_W-1:0]                  pick_bank,
 
-  input  logic [LANES-1:0]                              drain_valid,
-  input  logic [LANES-1:0][LANE_QUEUE_W-1:0]            drain_queue,
-
   input  logic [LANES-1:0]                              update_valid,
   input  logic [LANES-1:0][LANE_QUEUE_W-1:0]            update_queue,
   input  logic [LANES-1:0][BANK_W-1:0]                  update_bank,
@@ -32,23 +29,57 @@ module queue_state
   output logic [LANES-1:0][LANE_QUEUES-1:0]             queue_eligible,
   output logic [LANES-1:0][LANE_QUEUES-1:0][BANK_W-1:0] queue_head_bank,
   output logic [LANES-1:0][BANKS-1:0]                   bank_has_queue,
-  output logic [LANES-1:0][BANKS-1:0]                   bank_has_two
+  output logic [LANES-1:0][BANKS-1:0]                   bank_has_two,
+  output logic [LANES-1:0][BANKS-1:0]                   bank_has_join
 );
 
-  // Queues are held per lane. Queue {p, d} of lane d[5:4] sits at index
-  // {p, d[3:0]}, which is also its head table address. The flat vectors
-  // are indexed by {lane, index}.
-  logic [LANES-1:0][LANE_QUEUES-1:0]    occupied;
-  logic [LANES-1:0][LANE_QUEUES-1:0]    busy;
-  logic [LANES-1:0][LANE_QUEUES-1:0]    enqueue_hit;
-  logic [LANES*LANE_QUEUES-1:0]         occupied_flat;
-  logic [LANES*LANE_QUEUES-1:0]         busy_flat;
-  logic [LANES*LANE_QUEUES*BANK_W-1:0]  head_bank_flat;
+  // --------------------------------------------------------------------------
+  // Checks run only once the unit has seen its reset, so that a simulation
+  // that starts from random register values does not trip them first. The
+  // register drives nothing else, so synthesis removes it. Its start value
+  // is the point of it, so the lint rule against one is off for this line.
+  // --------------------------------------------------------------------------
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
-  assign occupied_flat  = occupied;
-  assign busy_flat      = busy;
-  assign head_bank_flat = queue_head_bank;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Queues are held per lane. Queue {p, d} of lane d[5:4] sits at index
+  // {p, d[3:0]}, which is also its head table address.
+  logic [LANES-1:0][LANE_QUEUES-1:0] occupied;
+  logic [LANES-1:0][LANE_QUEUES-1:0] busy;
+  logic [LANES-1:0][LANE_QUEUES-1:0] enqueue_hit;
+
   assign queue_eligible = occupied & ~busy;
+
+  // Increment and decrement, written bit by bit so that synthesis keeps
+  // them apart and the late selects stay behind them
+  function automatic logic [15:0] increment(input logic [15:0] value);
+    logic [15:0] result;
+    logic        carry;
+    carry = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = value[i] ^ carry;
+      carry     = carry & value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [15:0] decrement(input logic [15:0] value);
+    logic [15:0] result;
+    logic        borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = value[i] ^ borrow;
+      borrow    = borrow & ~value[i];
+    end
+    return result;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Decoders
@@ -57,12 +88,13 @@ module queue_state
   logic [PORTS-1:0][LANES*16-1:0]    enqueue_line;
   logic [PORTS-1:0][LANES*16-1:0]    init_line;
   logic [LANES-1:0][LANE_QUEUES-1:0] update_line;
-  logic [LANES-1:0][LANE_QUEUES-1:0] drain_line;
 
+  // The enqueue is decoded a cycle early, and each queue registers its own
+  // line. This keeps the decoder and its wires off the count and the tally.
   for (genvar port = 0; port < PORTS; port++) begin : g_port_decode
     one_hot_decoder #(.WIDTH(6)) u_enqueue (
-      .enable  (enqueue_valid[port]),
-      .code    (enqueue_dest[port]),
+      .enable  (enqueue_early_valid[port]),
+      .code    (enqueue_early_dest[port]),
       .one_hot (enqueue_line[port])
     );
 
@@ -79,12 +111,6 @@ module queue_state
       .code    (update_queue[lane]),
       .one_hot (update_line[lane])
     );
-
-    one_hot_decoder #(.WIDTH(LANE_QUEUE_W)) u_drain (
-      .enable  (drain_valid[lane]),
-      .code    (drain_queue[lane]),
-      .one_hot (drain_line[lane])
-    );
   end
 
   // --------------------------------------------------------------------------
@@ -92,9 +118,9 @@ module queue_state
   // --------------------------------------------------------------------------
 
   // The busy bit is set by the pick itself. The count falls one cycle later,
-  // from the registered pick, to keep the counter off the pick's path. Only
-  // a queue that is not busy is judged by its count, so the late decrement
-  // is never seen.
+  // from the pick that each queue registers for itself, to keep the counter
+  // off the pick's path. Only a queue that is not busy is judged by its
+  // count, so the late decrement is never seen.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar index = 0; index < LANE_QUEUES; index++) begin : g_queue
       localparam int PORT = index / 16;
@@ -103,6 +129,8 @@ module queue_state
       logic [COUNT_W-1:0] count;
       logic               queue_occupied;
       logic               queue_busy;
+      logic               queue_enqueued;
+      logic               queue_drained;
       logic [BANK_W-1:0]  head_bank;
       logic               init_hit;
       logic               update_hit;
@@ -110,22 +138,26 @@ module queue_state
       logic               drain_hit;
 
       assign occupied[lane][index]    = queue_occupied;
-      assign enqueue_hit[lane][index] = enqueue_line[PORT][DEST];
+      assign enqueue_hit[lane][index] = queue_enqueued;
       assign init_hit                 = init_line[PORT][DEST];
       assign update_hit               = update_line[lane][index];
       assign pick_hit                 = pick_queue[lane][index];
-      assign drain_hit                = drain_line[lane][index];
+      assign drain_hit                = queue_drained;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           count          <= '0;
           queue_occupied <= 1'b0;
           queue_busy     <= 1'b0;
+          queue_enqueued <= 1'b0;
+          queue_drained  <= 1'b0;
         end else begin
-          if (enqueue_hit[lane][index] && !drain_hit) begin
+          queue_enqueued <= enqueue_line[PORT][DEST];
+          queue_drained  <= pick_hit;
+          if (queue_enqueued && !drain_hit) begin
             count          <= count + 1'b1;
             queue_occupied <= 1'b1;
-          end else if (drain_hit && !enqueue_hit[lane][index]) begin
+          end else if (drain_hit && !queue_enqueued) begin
             count          <= count - 1'b1;
             queue_occupied <= (count != COUNT_W'(1));
           end
@@ -149,7 +181,7 @@ module queue_state
       assign queue_head_bank[lane][index] = head_bank;
 
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (reset_seen && rst_n) begin
           assert (!pick_hit || (occupied[lane][index] && !queue_busy));
           assert (!drain_hit || occupied[lane][index]);
           assert (queue_occupied == (count != '0));
@@ -166,86 +198,101 @@ module queue_state
   // counted one cycle late to keep the lookup off the tally's path. The
   // queue cannot be picked before then. A head update adds its queue back
   // at once when cells remain, and a pick removes one.
-  logic [PORTS-1:0]             joins;
-  logic [PORTS-1:0][1:0]        join_lane;
-  logic [PORTS-1:0][BANK_W-1:0] join_bank;
-  logic [LANES-1:0]             rejoins;
+  logic [PORTS-1:0][LANES-1:0]             joins;
+  logic [PORTS-1:0][LANES-1:0][BANK_W-1:0] join_bank;
+  logic [LANES-1:0]                        rejoins;
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_join
-    logic [LANE_QUEUE_W+1:0] flat_index;
+  // Joins per port and lane
+  for (genvar port = 0; port < PORTS; port++) begin : g_join_port
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_join_lane
+      logic [15:0]       joining;
+      logic [BANK_W-1:0] bank;
 
-    assign flat_index = {enqueue_dest[port][5:4], 2'(port), enqueue_dest[port][3:0]};
+      for (genvar queue = 0; queue < 16; queue++) begin : g_queue
+        localparam int INDEX = port * 16 + queue;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        joins[port] <= 1'b0;
-      end else begin
-        joins[port] <= enqueue_valid[port] && !occupied_flat[flat_index] && !busy_flat[flat_index];
+        assign joining[queue] = enqueue_hit[lane][INDEX] && !occupied[lane][INDEX] && !busy[lane][INDEX];
+      end
+
+      always_comb begin
+        bank = '0;
+        for (int queue = 0; queue < 16; queue++) begin
+          bank = bank | ({BANK_W{enqueue_hit[lane][port*16+queue]}} & queue_head_bank[lane][port*16+queue]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          joins[port][lane] <= 1'b0;
+        end else begin
+          joins[port][lane] <= |joining;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        join_bank[port][lane] <= bank;
       end
     end
-
-    always_ff @(posedge clk) begin
-      join_lane[port] <= enqueue_dest[port][5:4];
-      join_bank[port] <= head_bank_flat[flat_index * BANK_W +: BANK_W];
-    end
   end
 
+  // Rejoins at the head update
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rejoin
-    assign rejoins[lane] = update_valid[lane]
-                           && (occupied[lane][update_queue[lane]] || enqueue_hit[lane][update_queue[lane]]);
+    logic [LANE_QUEUES-1:0] remaining;
+
+    assign remaining     = occupied[lane] | enqueue_hit[lane];
+    assign rejoins[lane] = update_valid[lane] && remaining[update_queue[lane]];
   end
 
+  // The joins are added first. The rejoin and the pick come late and only
+  // choose among the sum and the sum plus or minus one.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_tally_lane
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_tally
       logic [TALLY_W-1:0] tally;
       logic [PORTS-1:0]   join_hit;
       logic               rejoin_hit;
       logic               removed;
-      logic [2:0]         added;
+      logic [2:0]         joined;
+      logic [TALLY_W-1:0] tally_base;
+      logic [TALLY_W-1:0] tally_up;
+      logic [TALLY_W-1:0] tally_down;
 
       for (genvar port = 0; port < PORTS; port++) begin : g_port
-        assign join_hit[port] = joins[port] && (join_lane[port] == 2'(lane)) && (join_bank[port] == BANK_W'(bank));
+        assign join_hit[port] = joins[port][lane] && (join_bank[port][lane] == BANK_W'(bank));
       end
 
       assign rejoin_hit = rejoins[lane] && (update_bank[lane] == BANK_W'(bank));
       assign removed    = pick_valid[lane] && (pick_bank[lane] == BANK_W'(bank));
 
-      logic [TALLY_W-1:0] tally_plus;
-      logic [TALLY_W-1:0] tally_less;
-
       always_comb begin
-        added = 3'(rejoin_hit);
+        joined = '0;
         for (int port = 0; port < PORTS; port++) begin
-          added = added + 3'(join_hit[port]);
+          joined = joined + 3'(join_hit[port]);
         end
       end
 
-      // The decrement is written bit by bit so that synthesis does not fold
-      // the late pick into the adder's carry chain.
-      assign tally_plus = tally + TALLY_W'(added);
-
-      for (genvar bit_index = 0; bit_index < TALLY_W; bit_index++) begin : g_less
-        if (bit_index == 0) begin : g_low
-          assign tally_less[bit_index] = ~tally_plus[bit_index];
-        end else begin : g_high
-          assign tally_less[bit_index] = tally_plus[bit_index] ^ ~|tally_plus[bit_index-1:0];
-        end
-      end
+      assign tally_base = tally + TALLY_W'(joined);
+      assign tally_up   = TALLY_W'(increment(16'(tally_base)));
+      assign tally_down = TALLY_W'(decrement(16'(tally_base)));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           tally <= '0;
+        end else if (rejoin_hit && !removed) begin
+          tally <= tally_up;
+        end else if (removed && !rejoin_hit) begin
+          tally <= tally_down;
         end else begin
-          tally <= removed ? tally_less : tally_plus;
+          tally <= tally_base;
         end
       end
 
       assign bank_has_queue[lane][bank] = (tally != '0);
       assign bank_has_two[lane][bank]   = (tally > TALLY_W'(1));
+      assign bank_has_join[lane][bank]  = |join_hit;
 
       always @(posedge clk) begin
-        if (rst_n) begin
-          assert (!removed || tally_plus != '0);
+        if (reset_seen && rst_n) begin
+          assert (!removed || rejoin_hit || tally_base != '0);
         end
       end
     end

@@ -12,8 +12,8 @@ module read_path
 
   // Write side
   input  logic [BANKS-1:0]                             write_bank_mask,
-  input  logic [PORTS-1:0]                             enqueue_valid,
-  input  logic [PORTS-1:0][5:0]                        enqueue_dest,
+  input  logic [PORTS-1:0]                             enqueue_early_valid,
+  input  logic [PORTS-1:0][5:0]                        enqueue_early_dest,
   input  logic [PORTS-1:0]                             init_valid,
   input  logic [PORTS-1:0][5:0]                        init_dest,
   input  logic [PORTS-1:0][SLOT_W-1:0]                 init_slot,
@@ -64,6 +64,7 @@ module read_path
   logic [LANES-1:0][LANE_QUEUES-1:0][BANK_W-1:0] queue_head_bank;
   logic [LANES-1:0][BANKS-1:0]                   bank_has_queue;
   logic [LANES-1:0][BANKS-1:0]                   bank_has_two;
+  logic [LANES-1:0][BANKS-1:0]                   bank_has_join;
 
   logic [LANES-1:0]                              pick_valid;
   logic [LANES-1:0][LANE_QUEUES-1:0]             pick_queue;
@@ -74,7 +75,7 @@ module read_path
   logic [LANES-1:0][LANE_QUEUE_W-1:0]            update_queue;
   logic [LANES-1:0][BANK_W-1:0]                  update_bank;
 
-  logic [LANES-1:0]                              deliver;
+  logic [LANES-1:0]                              delivered;
 
   localparam int TRACK_STAGES = 5;
 
@@ -85,25 +86,24 @@ module read_path
   assign pick_enable  = ~halted & ~bist_active;
 
   queue_state u_queue_state (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .enqueue_valid   (enqueue_valid),
-    .enqueue_dest    (enqueue_dest),
-    .init_valid      (init_valid),
-    .init_dest       (init_dest),
-    .init_slot       (init_slot),
-    .pick_valid      (pick_valid),
-    .pick_queue      (pick_queue),
-    .pick_bank       (pick_bank),
-    .drain_valid     (command_valid),
-    .drain_queue     (queue_track[0]),
-    .update_valid    (update_valid),
-    .update_queue    (update_queue),
-    .update_bank     (update_bank),
-    .queue_eligible  (queue_eligible),
-    .queue_head_bank (queue_head_bank),
-    .bank_has_queue  (bank_has_queue),
-    .bank_has_two    (bank_has_two)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .enqueue_early_valid (enqueue_early_valid),
+    .enqueue_early_dest  (enqueue_early_dest),
+    .init_valid          (init_valid),
+    .init_dest           (init_dest),
+    .init_slot           (init_slot),
+    .pick_valid          (pick_valid),
+    .pick_queue          (pick_queue),
+    .pick_bank           (pick_bank),
+    .update_valid        (update_valid),
+    .update_queue        (update_queue),
+    .update_bank         (update_bank),
+    .queue_eligible      (queue_eligible),
+    .queue_head_bank     (queue_head_bank),
+    .bank_has_queue      (bank_has_queue),
+    .bank_has_two        (bank_has_two),
+    .bank_has_join       (bank_has_join)
   );
 
   read_scheduler u_read_scheduler (
@@ -114,9 +114,10 @@ module read_path
     .write_bank_mask (write_bank_mask),
     .bank_has_queue  (bank_has_queue),
     .bank_has_two    (bank_has_two),
+    .bank_has_join   (bank_has_join),
     .queue_eligible  (queue_eligible),
     .queue_head_bank (queue_head_bank),
-    .credit_return   (deliver),
+    .credit_return   (delivered),
     .pick_valid      (pick_valid),
     .pick_queue      (pick_queue),
     .pick_index      (pick_index),
@@ -240,7 +241,7 @@ module read_path
       .lane_cell    (lane_cell[lane]),
       .lane_desc    (lane_desc[lane]),
       .lane_ready   (lane_ready[lane]),
-      .deliver      (deliver[lane])
+      .delivered    (delivered[lane])
     );
   end
 
@@ -266,13 +267,13 @@ module read_path
       halted        <= 1'b0;
       link_error    <= 1'b0;
       payload_error <= '0;
-      lane_deliver  <= '0;
     end else begin
       halted        <= halted | (|link_failed);
       link_error    <= |link_failed;
       payload_error <= payload_failed;
-      lane_deliver  <= deliver;
     end
   end
+
+  assign lane_deliver = delivered;
 
 endmodule

@@ -17,6 +17,7 @@ module read_scheduler
 
   input  logic [LANES-1:0][BANKS-1:0]                   bank_has_queue,
   input  logic [LANES-1:0][BANKS-1:0]                   bank_has_two,
+  input  logic [LANES-1:0][BANKS-1:0]                   bank_has_join,
   input  logic [LANES-1:0][LANE_QUEUES-1:0]             queue_eligible,
   input  logic [LANES-1:0][LANE_QUEUES-1:0][BANK_W-1:0] queue_head_bank,
 
@@ -27,6 +28,22 @@ module read_scheduler
   output logic [LANES-1:0][LANE_QUEUE_W-1:0]            pick_index,
   output logic [LANES-1:0][BANK_W-1:0]                  pick_bank
 );
+
+  // --------------------------------------------------------------------------
+  // Checks run only once the unit has seen its reset, so that a simulation
+  // that starts from random register values does not trip them first. The
+  // register drives nothing else, so synthesis removes it. Its start value
+  // is the point of it, so the lint rule against one is off for this line.
+  // --------------------------------------------------------------------------
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // Lane-major and bank-major views of the same matrices
   logic [LANES-1:0][BANKS-1:0] first_request;
@@ -70,6 +87,13 @@ module read_scheduler
   logic [LANES-1:0][BANKS-1:0]    match;
   logic [LANES-1:0]               match_valid;
   logic [LANES-1:0][BANK_W-1:0]   match_bank;
+
+  // The matched bank is compared with the head bank of all 64 queues of its
+  // lane. Each group of queues reads a register copy of its own, so that no
+  // register drives more than 16 comparators.
+  localparam int PICK_GROUPS  = 4;
+  localparam int GROUP_QUEUES = LANE_QUEUES / PICK_GROUPS;
+  logic [LANES-1:0][PICK_GROUPS-1:0][BANK_W-1:0] match_bank_copy;
 
   // --------------------------------------------------------------------------
   // R0: iteration 1 of the match that reads four edges later
@@ -215,6 +239,12 @@ module read_scheduler
     always_ff @(posedge clk) begin
       match_bank[lane] <= bank_code;
     end
+
+    // Kept, so that synthesis does not merge the copies back into one
+    (* keep *)
+    always_ff @(posedge clk) begin
+      match_bank_copy[lane] <= {PICK_GROUPS{bank_code}};
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -232,7 +262,8 @@ module read_scheduler
     logic                    pick_ok;
 
     for (genvar index = 0; index < LANE_QUEUES; index++) begin : g_candidate
-      assign candidate[index] = queue_eligible[lane][index] && (queue_head_bank[lane][index] == match_bank[lane]);
+      assign candidate[index] = queue_eligible[lane][index]
+                                && (queue_head_bank[lane][index] == match_bank_copy[lane][index / GROUP_QUEUES]);
     end
 
     round_robin_arbiter #(.WIDTH(LANE_QUEUES)) u_arbiter (
@@ -249,8 +280,11 @@ module read_scheduler
       end
     end
 
+    // A bank holds a candidate exactly when its tally or a join that the
+    // tally has not yet counted says so. Those registers give pick_valid
+    // well before the 64 candidates do.
     assign pick_ok          = pick_enable & match_valid[lane];
-    assign pick_valid[lane] = pick_ok & (|candidate);
+    assign pick_valid[lane] = pick_ok & (|(match[lane] & (bank_has_queue[lane] | bank_has_join[lane])));
     assign pick_queue[lane] = picked & {LANE_QUEUES{pick_ok}};
     assign pick_index[lane] = index_code;
     assign pick_bank[lane]  = match_bank[lane];
@@ -262,6 +296,12 @@ module read_scheduler
         pick_mask <= pick_next_mask;
       end
     end
+
+    always @(posedge clk) begin
+      if (reset_seen && rst_n) begin
+        assert (pick_valid[lane] == (pick_ok & (|candidate)));
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -269,11 +309,13 @@ module read_scheduler
   // --------------------------------------------------------------------------
 
   // A credit is taken at each accept. It comes back one cycle after the
-  // cell leaves the lane, or one cycle after a pick that finds no queue.
+  // cell leaves the lane, which the lane registers, or one cycle after a
+  // pick that finds no queue.
   // Credits are held as a thermometer code, so that the late events of a
   // cycle only select a shift of at most two places.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
     logic       pick_failed;
+    logic       pick_returned;
     logic [1:0] returned;
     logic [1:0] taken;
 
@@ -282,11 +324,13 @@ module read_scheduler
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        returned <= '0;
+        pick_returned <= 1'b0;
       end else begin
-        returned <= 2'(pick_failed) + 2'(credit_return[lane]);
+        pick_returned <= pick_failed;
       end
     end
+
+    assign returned = 2'(pick_returned) + 2'(credit_return[lane]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -305,7 +349,7 @@ module read_scheduler
     end
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(returned > taken) || !credit[lane][CREDITS-1]);
         assert (!(returned == 2'd2 && taken == 2'd0) || !credit[lane][CREDITS-2]);
         assert (!(taken > returned) || credit[lane][0]);

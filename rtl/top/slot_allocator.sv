@@ -21,9 +21,29 @@ module slot_allocator
   input  logic [PORTS-1:0]                   consume,
   input  logic [PORTS-1:0][BANK_W-1:0]       start_bank,
   output logic [PORTS-1:0][SLOT_W-1:0]       next_slot,
-  output logic [PORTS-1:0]                   token_ok_next,
-  output logic [PORTS-1:0]                   token_ok
+  (* keep *)
+  output logic [PORTS-1:0]                   token_ok_if_promise,
+  (* keep *)
+  output logic [PORTS-1:0]                   token_ok_if_idle,
+  output logic [PORTS-1:0]                   token_ok,
+  output logic [PORTS-1:0]                   lending
 );
+
+  // --------------------------------------------------------------------------
+  // Checks run only once the unit has seen its reset, so that a simulation
+  // that starts from random register values does not trip them first. The
+  // register drives nothing else, so synthesis removes it. Its start value
+  // is the point of it, so the lint rule against one is off for this line.
+  // --------------------------------------------------------------------------
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   localparam int PORT_W      = $clog2(PORTS);
   localparam int POINTER_W   = $clog2(TOKEN_CREDITS);
@@ -54,6 +74,8 @@ module slot_allocator
   logic [ENTRY_W-1:0] held_entry [PORTS][BANKS];
   logic [PORT_W-1:0]  rotation;
   logic [PORTS-1:0]   hungry;
+  logic [PORTS-1:0]   may_lend [BANKS];
+  logic [PORTS-1:0]   lend_next;
 
   // Per-bank decisions, seen by the port side
   logic [PORTS-1:0]   refill_port [BANKS];
@@ -65,13 +87,25 @@ module slot_allocator
 
   assign hungry = offering & ~token_ok & {PORTS{init_done}};
 
+  // A port lends for a cycle before it gives: its in_ready is low in the
+  // cycle of the hand-over, so that the hand-over never waits on the
+  // acceptance that arrives last from the pin.
+  always_comb begin
+    lend_next = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      lend_next = lend_next | may_lend[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rotation <= '0;
       token_ok <= '0;
+      lending  <= '0;
     end else begin
       rotation <= rotation + 1'b1;
-      token_ok <= token_ok_next;
+      token_ok <= (promise & token_ok_if_promise) | (~promise & token_ok_if_idle);
+      lending  <= lend_next & idle;
     end
   end
 
@@ -80,9 +114,10 @@ module slot_allocator
   // --------------------------------------------------------------------------
   // A cache entry is refilled from its bank's FIFO only when it was empty at
   // the start of the cycle, so refills never depend on this cycle's probe.
-  // When the FIFO is empty, a token held by an idle port is handed straight
-  // to a port that is offering a cell and has no free token left, so that
-  // one port can fill the whole buffer.
+  // When the FIFO is empty, a token held by an idle port is handed to a port
+  // that is offering a cell and has no free token left, so that one port can
+  // fill the whole buffer. The idle port first lends for one cycle, with its
+  // in_ready low, and gives at the end of that cycle if it is still idle.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [ENTRY_W-1:0]     fifo_entry [TOKEN_CREDITS];
     logic [POINTER_W-1:0]   read_pointer;
@@ -114,8 +149,9 @@ module slot_allocator
 
     // Hand-over. The order of ports is fixed per bank, because the hand-over
     // count lies on the path to in_ready.
-    assign donor = first_from(holding_ports & idle, PORT_W'(b));
-    assign taker = first_from(empty_ports & hungry, PORT_W'(b));
+    assign may_lend[b] = (init_done && !fifo_ready && (empty_ports & hungry) != '0) ? holding_ports : '0;
+    assign donor       = first_from(holding_ports & idle & lending, PORT_W'(b));
+    assign taker       = first_from(empty_ports & hungry, PORT_W'(b));
 
     always_comb begin
       give_from[b] = '0;
@@ -126,8 +162,8 @@ module slot_allocator
       end
     end
 
-    // A port that takes a cell at this edge keeps its tokens
-    assign give_active[b] = |(give_from[b] & ~promise);
+    // A lending port cannot take a cell, so every chosen hand-over happens
+    assign give_active[b] = |give_from[b];
 
     always_comb begin
       give_entry[b] = '0;
@@ -165,7 +201,7 @@ module slot_allocator
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && token_valid[b] && !refill) begin
+      if (reset_seen && rst_n && token_valid[b] && !refill) begin
         assert (count != OCCUPANCY_W'(TOKEN_CREDITS));
       end
     end
@@ -202,7 +238,10 @@ module slot_allocator
       unpromised = unpromised - TOKEN_W'(pending[p][0]) - TOKEN_W'(pending[p][1]);
     end
 
-    assign token_ok_next[p] = promise[p] ? (unpromised >= TOKEN_W'(2)) : (unpromised > give_count);
+    // The promise arrives last from the pin and only picks between the two
+    // outcomes, which the keep attribute holds apart through synthesis.
+    assign token_ok_if_promise[p] = unpromised >= TOKEN_W'(2);
+    assign token_ok_if_idle[p]    = unpromised > give_count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -233,8 +272,11 @@ module slot_allocator
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && consume[p]) begin
+      if (reset_seen && rst_n && consume[p]) begin
         assert (probe_found);
+      end
+      if (reset_seen && rst_n && lending[p]) begin
+        assert (!promise[p]);
       end
     end
   end

@@ -97,8 +97,6 @@ module torrens_voq
   logic                  core_rst_n_tap;
   logic                  core_rst_n_status;
   logic                  core_rst_n_ring;
-  logic                  core_rst_n_ports;
-  logic                  core_rst_n_lanes;
 
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_partition_reset
     (* keep *)
@@ -137,14 +135,54 @@ module torrens_voq
     core_rst_n_ring <= core_rst_n;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    core_rst_n_ports <= core_rst_n;
+  // --------------------------------------------------------------------------
+  // Port and lane gates
+  // --------------------------------------------------------------------------
+  // Ready and lane valid fall at the edge at which the core reset
+  // synchronizer asserts, two edges before the units enter reset. Each port
+  // and lane takes that edge from a synchronizer of its own and the next one
+  // from an enable register of its own, so that its gate sits at its pins. A
+  // copy may assert one edge after the core's when rst_n falls near a clock
+  // edge, which is still before the units enter reset.
+  // The enables close a port one cycle after BIST, a fatal error or a CONTROL
+  // write. The port's enable also closes its ingress logic, so the acceptance
+  // seen there matches the pin.
+  logic             bist_hold;
+  logic [PORTS-1:0] control_enable;
+  logic             fatal;
+  logic             init_done;
+
+  logic [PORTS-1:0] port_reset_n;
+  logic [PORTS-1:0] port_enable;
+  logic [LANES-1:0] lane_reset_n;
+  logic [LANES-1:0] lane_enable;
+  logic [LANES-1:0] lane_open;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_gate
+    reset_synchronizer u_reset (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .rst_out_n (port_reset_n[port])
+    );
+
+    always_ff @(posedge clk) begin
+      port_enable[port] <= core_rst_n & control_enable[port] & init_done & ~fatal & ~bist_hold;
+    end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    core_rst_n_lanes <= core_rst_n;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gate
+    reset_synchronizer u_reset (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .rst_out_n (lane_reset_n[lane])
+    );
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_enable[lane] <= core_rst_n & ~bist_hold;
+    end
+
+    assign lane_open[lane] = lane_reset_n[lane] & lane_enable[lane];
   end
 
   // --------------------------------------------------------------------------
@@ -160,18 +198,7 @@ module torrens_voq
   assign in_cell  = {in3_cell, in2_cell, in1_cell, in0_cell};
   assign in_desc  = {in3_desc, in2_desc, in1_desc, in0_desc};
 
-  // Ready and lane valid fall just after the edge at which the synchronizer
-  // asserts, two edges before the units enter reset, and rise together with
-  // the replicas. They are therefore low at every edge at which a unit is in
-  // reset, also for a reset that is sampled low only once. An accepted BIST
-  // request closes them at once as well.
-  logic ports_open;
-  logic lanes_open;
-  logic bist_hold;
-
-  assign ports_open = core_rst_n & core_rst_n_ports & ~bist_hold;
-  assign lanes_open = core_rst_n & core_rst_n_lanes & ~bist_hold;
-  assign in_ready  = in_ready_raw & {PORTS{ports_open}};
+  assign in_ready  = in_ready_raw & port_reset_n;
   assign in0_ready = in_ready[0];
   assign in1_ready = in_ready[1];
   assign in2_ready = in_ready[2];
@@ -183,10 +210,10 @@ module torrens_voq
   logic [LANES-1:0][CELL_W-1:0] lane_cell;
   logic [LANES-1:0][DESC_W-1:0] lane_desc;
 
-  assign lane_valid  = lane_valid_raw & {LANES{lanes_open}};
+  assign lane_valid  = lane_valid_raw & lane_open;
   // A lane that is closed for BIST takes no cell, so the occupancy count
   // stays true until the core reset that ends the run.
-  assign lane_ready  = {lane3_ready, lane2_ready, lane1_ready, lane0_ready} & {LANES{lanes_open}};
+  assign lane_ready  = {lane3_ready, lane2_ready, lane1_ready, lane0_ready} & lane_open;
   assign lane0_valid = lane_valid[0];
   assign lane1_valid = lane_valid[1];
   assign lane2_valid = lane_valid[2];
@@ -203,19 +230,14 @@ module torrens_voq
   // --------------------------------------------------------------------------
   // Control and status
   // --------------------------------------------------------------------------
-  logic [PORTS-1:0] control_enable;
   logic [7:0]       hash_seed;
   logic             bist_arm_pulse;
   logic [3:0]       bist_status;
-  logic             fatal;
-  logic             init_done;
   logic [15:0]      occupancy;
   logic [15:0]      parity_errors;
   logic [15:0]      status_word;
-  logic [PORTS-1:0] port_enable;
   logic             read_enable;
 
-  assign port_enable = control_enable & {PORTS{init_done & ~fatal & ~bist_hold}};
   assign read_enable = ~fatal & ~bist_hold;
   assign status_word = {10'd0, bist_status, fatal, init_done};
 
@@ -233,8 +255,8 @@ module torrens_voq
   logic [PORTS-1:0][DESC_W-1:0] wr_desc;
 
   logic [BANKS-1:0]             write_bank_mask;
-  logic [PORTS-1:0]             enqueue_valid;
-  logic [PORTS-1:0][5:0]        enqueue_dest;
+  logic [PORTS-1:0]             enqueue_early_valid;
+  logic [PORTS-1:0][5:0]        enqueue_early_dest;
   logic [PORTS-1:0]             init_valid;
   logic [PORTS-1:0][5:0]        init_dest;
   logic [PORTS-1:0][SLOT_W-1:0] init_slot;
@@ -249,36 +271,36 @@ module torrens_voq
   logic [LANES-1:0][63:0]       head_read_data;
 
   write_path u_write_path (
-    .clk                (clk),
-    .rst_n              (core_rst_n_write),
-    .in_valid           (in_valid),
-    .in_ready           (in_ready_raw),
-    .in_cell            (in_cell),
-    .in_desc            (in_desc),
-    .port_enable        (port_enable),
-    .hash_seed          (hash_seed),
-    .token_valid        (token_valid),
-    .token_entry        (token_entry),
-    .token_credit       (token_credit),
-    .wr_valid           (wr_valid),
-    .wr_slot            (wr_slot),
-    .wr_next            (wr_next),
-    .wr_cell            (wr_cell),
-    .wr_desc            (wr_desc),
-    .write_bank_mask    (write_bank_mask),
-    .enqueue_valid      (enqueue_valid),
-    .enqueue_dest       (enqueue_dest),
-    .init_valid         (init_valid),
-    .init_dest          (init_dest),
-    .init_slot          (init_slot),
-    .init_done          (init_done),
-    .bist_active        (bist_active),
-    .bist_read_enable   (bist_read_enable),
-    .bist_read_address  (bist_read_address),
-    .bist_write_enable  (bist_write_enable),
-    .bist_write_address (bist_write_address),
-    .bist_write_data    (bist_write_data),
-    .tail_read_data     (tail_read_data)
+    .clk                 (clk),
+    .rst_n               (core_rst_n_write),
+    .in_valid            (in_valid),
+    .in_ready            (in_ready_raw),
+    .in_cell             (in_cell),
+    .in_desc             (in_desc),
+    .port_enable         (port_enable),
+    .hash_seed           (hash_seed),
+    .token_valid         (token_valid),
+    .token_entry         (token_entry),
+    .token_credit        (token_credit),
+    .wr_valid            (wr_valid),
+    .wr_slot             (wr_slot),
+    .wr_next             (wr_next),
+    .wr_cell             (wr_cell),
+    .wr_desc             (wr_desc),
+    .write_bank_mask     (write_bank_mask),
+    .enqueue_early_valid (enqueue_early_valid),
+    .enqueue_early_dest  (enqueue_early_dest),
+    .init_valid          (init_valid),
+    .init_dest           (init_dest),
+    .init_slot           (init_slot),
+    .init_done           (init_done),
+    .bist_active         (bist_active),
+    .bist_read_enable    (bist_read_enable),
+    .bist_read_address   (bist_read_address),
+    .bist_write_enable   (bist_write_enable),
+    .bist_write_address  (bist_write_address),
+    .bist_write_data     (bist_write_data),
+    .tail_read_data      (tail_read_data)
   );
 
   // --------------------------------------------------------------------------
@@ -298,37 +320,37 @@ module torrens_voq
   logic [LANES-1:0]             lane_deliver;
 
   read_path u_read_path (
-    .clk                (clk),
-    .rst_n              (core_rst_n_read),
-    .write_bank_mask    (write_bank_mask),
-    .enqueue_valid      (enqueue_valid),
-    .enqueue_dest       (enqueue_dest),
-    .init_valid         (init_valid),
-    .init_dest          (init_dest),
-    .init_slot          (init_slot),
-    .init_done          (init_done),
-    .read_enable        (read_enable),
-    .rd_valid           (rd_valid),
-    .rd_slot            (rd_slot),
-    .ret_valid          (ret_valid),
-    .ret_cell           (ret_cell),
-    .ret_desc           (ret_desc),
-    .ret_next           (ret_next),
-    .ret_error          (ret_error),
-    .lane_valid         (lane_valid_raw),
-    .lane_ready         (lane_ready),
-    .lane_cell          (lane_cell),
-    .lane_desc          (lane_desc),
-    .link_error         (link_error),
-    .payload_error      (payload_error),
-    .lane_deliver       (lane_deliver),
-    .bist_active        (bist_active),
-    .bist_read_enable   (bist_read_enable),
-    .bist_read_address  (bist_read_address),
-    .bist_write_enable  (bist_write_enable),
-    .bist_write_address (bist_write_address),
-    .bist_write_data    (bist_write_data),
-    .head_read_data     (head_read_data)
+    .clk                 (clk),
+    .rst_n               (core_rst_n_read),
+    .write_bank_mask     (write_bank_mask),
+    .enqueue_early_valid (enqueue_early_valid),
+    .enqueue_early_dest  (enqueue_early_dest),
+    .init_valid          (init_valid),
+    .init_dest           (init_dest),
+    .init_slot           (init_slot),
+    .init_done           (init_done),
+    .read_enable         (read_enable),
+    .rd_valid            (rd_valid),
+    .rd_slot             (rd_slot),
+    .ret_valid           (ret_valid),
+    .ret_cell            (ret_cell),
+    .ret_desc            (ret_desc),
+    .ret_next            (ret_next),
+    .ret_error           (ret_error),
+    .lane_valid          (lane_valid_raw),
+    .lane_ready          (lane_ready),
+    .lane_cell           (lane_cell),
+    .lane_desc           (lane_desc),
+    .link_error          (link_error),
+    .payload_error       (payload_error),
+    .lane_deliver        (lane_deliver),
+    .bist_active         (bist_active),
+    .bist_read_enable    (bist_read_enable),
+    .bist_read_address   (bist_read_address),
+    .bist_write_enable   (bist_write_enable),
+    .bist_write_address  (bist_write_address),
+    .bist_write_data     (bist_write_data),
+    .head_read_data      (head_read_data)
   );
 
   // --------------------------------------------------------------------------

@@ -29,8 +29,8 @@ module write_path
 
   // Read side
   output logic [BANKS-1:0]                   write_bank_mask,
-  output logic [PORTS-1:0]                   enqueue_valid,
-  output logic [PORTS-1:0][5:0]              enqueue_dest,
+  output logic [PORTS-1:0]                   enqueue_early_valid,
+  output logic [PORTS-1:0][5:0]              enqueue_early_dest,
   output logic [PORTS-1:0]                   init_valid,
   output logic [PORTS-1:0][5:0]              init_dest,
   output logic [PORTS-1:0][SLOT_W-1:0]       init_slot,
@@ -57,9 +57,12 @@ module write_path
   logic [PORTS-1:0]                          consume;
   logic [PORTS-1:0][BANK_W-1:0]              start_bank;
   logic [PORTS-1:0][SLOT_W-1:0]              next_slot;
-  logic [PORTS-1:0]                          token_ok_next;
+  logic [PORTS-1:0]                          token_ok_if_promise;
+  logic [PORTS-1:0]                          token_ok_if_idle;
   logic [PORTS-1:0]                          token_ok;
-  logic [PORTS-1:0]                          room_next;
+  logic [PORTS-1:0]                          lending;
+  logic [PORTS-1:0]                          room_if_accept;
+  logic [PORTS-1:0]                          room_if_idle;
   logic                                      inject;
   logic [PORTS-1:0][5:0]                     inject_dest;
 
@@ -107,8 +110,11 @@ module write_path
       .consume             (consume[p]),
       .start_bank          (start_bank[p]),
       .next_slot           (next_slot[p]),
-      .token_ok_next       (token_ok_next[p]),
-      .room_next           (room_next[p]),
+      .token_ok_if_promise (token_ok_if_promise[p]),
+      .token_ok_if_idle    (token_ok_if_idle[p]),
+      .lending             (lending[p]),
+      .room_if_accept      (room_if_accept[p]),
+      .room_if_idle        (room_if_idle[p]),
       .table_read_enable   (table_read_enable[p]),
       .table_read_address  (table_read_address[p]),
       .table_read_data     (tail_read_data[p]),
@@ -140,27 +146,28 @@ module write_path
     write_queue #(
       .LOOKAHEAD (LOOKAHEAD)
     ) u_write_queue (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .accept          (accept[p]),
-      .in_cell         (in_cell[p]),
-      .in_desc         (in_desc[p]),
-      .room_next       (room_next[p]),
-      .entry_valid     (entry_valid[p]),
-      .entry_slot      (entry_slot[p]),
-      .entry_next      (entry_next[p]),
-      .entry_dest      (entry_dest[p]),
-      .candidate_valid (candidate_valid[p]),
-      .candidate_bank  (candidate_bank[p]),
-      .grant_valid     (grant_valid[p]),
-      .grant_position  (grant_position[p]),
-      .wr_valid        (wr_valid[p]),
-      .wr_slot         (wr_slot[p]),
-      .wr_next         (wr_next[p]),
-      .wr_cell         (wr_cell[p]),
-      .wr_desc         (wr_desc[p]),
-      .enqueue_valid   (enqueue_valid[p]),
-      .enqueue_dest    (enqueue_dest[p])
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .accept              (accept[p]),
+      .in_cell             (in_cell[p]),
+      .in_desc             (in_desc[p]),
+      .room_if_accept      (room_if_accept[p]),
+      .room_if_idle        (room_if_idle[p]),
+      .entry_valid         (entry_valid[p]),
+      .entry_slot          (entry_slot[p]),
+      .entry_next          (entry_next[p]),
+      .entry_dest          (entry_dest[p]),
+      .candidate_valid     (candidate_valid[p]),
+      .candidate_bank      (candidate_bank[p]),
+      .grant_valid         (grant_valid[p]),
+      .grant_position      (grant_position[p]),
+      .wr_valid            (wr_valid[p]),
+      .wr_slot             (wr_slot[p]),
+      .wr_next             (wr_next[p]),
+      .wr_cell             (wr_cell[p]),
+      .wr_desc             (wr_desc[p]),
+      .enqueue_early_valid (enqueue_early_valid[p]),
+      .enqueue_early_dest  (enqueue_early_dest[p])
     );
   end
 
@@ -168,21 +175,23 @@ module write_path
   // Shared units
   // --------------------------------------------------------------------------
   slot_allocator u_slot_allocator (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .init_done     (init_done),
-    .token_valid   (token_valid),
-    .token_entry   (token_entry),
-    .token_credit  (token_credit),
-    .promise       (promise),
-    .pending       (pending),
-    .offering      (offering),
-    .idle          (idle),
-    .consume       (consume),
-    .start_bank    (start_bank),
-    .next_slot     (next_slot),
-    .token_ok_next (token_ok_next),
-    .token_ok      (token_ok)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .init_done           (init_done),
+    .token_valid         (token_valid),
+    .token_entry         (token_entry),
+    .token_credit        (token_credit),
+    .promise             (promise),
+    .pending             (pending),
+    .offering            (offering),
+    .idle                (idle),
+    .consume             (consume),
+    .start_bank          (start_bank),
+    .next_slot           (next_slot),
+    .token_ok_if_promise (token_ok_if_promise),
+    .token_ok_if_idle    (token_ok_if_idle),
+    .token_ok            (token_ok),
+    .lending             (lending)
   );
 
   write_arbiter #(

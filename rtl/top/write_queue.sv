@@ -13,7 +13,8 @@ module write_queue
   input  logic                                accept,
   input  logic [CELL_W-1:0]                   in_cell,
   input  logic [DESC_W-1:0]                   in_desc,
-  output logic                                room_next,
+  output logic                                room_if_accept,
+  output logic                                room_if_idle,
 
   // Entry from W3
   input  logic                                entry_valid,
@@ -33,9 +34,25 @@ module write_queue
   output logic [SLOT_W-1:0]                   wr_next,
   output logic [CELL_W-1:0]                   wr_cell,
   output logic [DESC_W-1:0]                   wr_desc,
-  output logic                                enqueue_valid,
-  output logic [5:0]                          enqueue_dest
+  output logic                                enqueue_early_valid,
+  output logic [5:0]                          enqueue_early_dest
 );
+
+  // --------------------------------------------------------------------------
+  // Checks run only once the unit has seen its reset, so that a simulation
+  // that starts from random register values does not trip them first. The
+  // register drives nothing else, so synthesis removes it. Its start value
+  // is the point of it, so the lint rule against one is off for this line.
+  // --------------------------------------------------------------------------
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   localparam int DEPTH   = WRITE_QUEUE_DEPTH;
   localparam int INDEX_W = $clog2(DEPTH);
@@ -109,7 +126,8 @@ module write_queue
     free_if_accept[store_index] = 1'b0;
   end
 
-  assign room_next = accept ? |free_if_accept : |free_if_idle;
+  assign room_if_accept = |free_if_accept;
+  assign room_if_idle   = |free_if_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,14 +265,16 @@ module write_queue
     end
   end
 
-  assign enqueue_valid = commit_valid[STAGES-1];
-  assign enqueue_dest  = commit[STAGES-1][DEST_LSB +: 6];
+  // The enqueue leaves a stage early, so that the queue state can decode it
+  // for every queue and register the result where the counts are.
+  assign enqueue_early_valid = commit_valid[STAGES-2];
+  assign enqueue_early_dest  = commit[STAGES-2][DEST_LSB +: 6];
 
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       if (accept) begin
         assert (store_free[store_index]);
       end
