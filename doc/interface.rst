@@ -158,8 +158,9 @@ rst_n       All queues are emptied and every cell in the buffer is lost. ``rst_n
             so transfers can still complete at the first two edges. Each port and lane has
             its own synchronizer copy, and when ``rst_n`` falls close to an edge a copy can
             close its port or lane one edge later, after the third. No transfer completes
-            from the fourth edge on, at which the logic enters reset. After release an initialization sweep
-            of about 70 cycles sets up the queues. ``in<p>_ready`` then rises, and the first
+            from the fourth edge on, and the logic enters reset at the fifth, also for a
+            reset sampled low at one edge only. After release an initialization sweep of
+            about 70 cycles sets up the queues. ``in<p>_ready`` then rises, and the first
             cell offered is accepted at the first edge at which ready is 1. The ring
             configuration is kept
 ring_rst_n  Configuration registers return to their defaults, and the core takes the

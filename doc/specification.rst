@@ -239,34 +239,41 @@ their own domains, for assertion as well as release, so no flip-flop of those
 domains has an asynchronous reset and every scan flip-flop uses a synchronous
 reset or none. ``in*_ready`` and ``lane*_valid`` are ANDed with the output of
 the core synchronizer, which is a flip-flop, so they change only just after a
-``clk`` edge and fall two edges before the logic enters reset. An asynchronous
+``clk`` edge and fall three edges before the logic enters reset. An asynchronous
 assertion would change them inside the neighbours' setup window. The TAP
 resets asynchronously from ``trst_n``, because TCK may be stopped while
 ``trst_n`` is low, and it is not scanned.
 
-The synchronized core reset ``core_rst_n`` is sampled by ten replica
-registers, one for each partition's ``rst_n`` and one each for the write path,
-the read path, the BIST controller, the TAP's core side, the status counters
-and the ring's core side. Each unit is reset from its own replica, which is
-placed at the unit and drives a placed buffer tree, with one inverter beside
-it for the loads of the other polarity. A single reset net over the die took
-710 ps through two trees in series in the top's placed run 3. The replicas
-carry the keep attribute, because synthesis would otherwise merge them.
+The synchronized core reset ``core_rst_n`` is sampled by one replica
+register for each partition's ``rst_n`` and by ``core_rst_n_units``, which is
+sampled in turn by one replica each for the write path, the read path, the
+BIST controller, the TAP's core side, the status counters and the ring's core
+side. A partition registers its ``rst_n`` once more at its pins, so the extra
+register in front of the top's replicas brings the partitions and the top's
+units into reset, and out of it, at the same edge. Without it a reset sampled
+low at one edge reset the partitions one edge after the read path, and reads
+in flight returned cells into the freshly reset lane outputs. Each unit is
+reset from its own replica, which is placed at the unit and drives a placed
+buffer tree, with one inverter beside it for the loads of the other polarity.
+A single reset net over the die took 710 ps through two trees in series in
+the top's placed run 3. The replicas carry the keep attribute, because
+synthesis would otherwise merge them.
 
 Each port and each lane has a gate of its own next to its pins. The gate
 takes ``rst_n`` through a two-stage synchronizer copy of its own, which falls
 at the same edge as ``core_rst_n``, and from an enable register. A port's
-enable samples ``core_rst_n`` with the port's CONTROL bit, ``init_done``, the
-fatal error and the BIST hold, and a lane's enable samples ``core_rst_n`` and
-the BIST hold. ``in*_ready`` is the port's ready ANDed with both, and
-``lane*_valid`` and ``lane*_ready`` are ANDed with the lane's copy and
-enable. The enables close a port or lane one cycle after the BIST hold or
-the fatal error is set, or after a CONTROL bit is cleared. A gate that took ``core_rst_n`` itself placed one far register
-between each pin and the rest of the die, which left 600 ps of setup slack
-missing at ``lane*_valid`` in the top's placed run 4. When ``rst_n`` falls
-close to a clock edge, a copy can resolve one edge after ``core_rst_n``. Its
-gate then closes at edge 3 of the following table, which is still before the
-units enter reset.
+enable samples ``core_rst_n`` and ``core_rst_n_units`` with the port's
+CONTROL bit, ``init_done``, the fatal error and the BIST hold, and a lane's
+enable samples the two resets and the BIST hold. ``in*_ready`` is the port's
+ready ANDed with both, and ``lane*_valid`` and ``lane*_ready`` are ANDed with
+the lane's copy and enable. The enables close a port or lane one cycle after
+the BIST hold or the fatal error is set, or after a CONTROL bit is cleared.
+A gate that took ``core_rst_n`` itself placed one far register between each
+pin and the rest of the die, which left 600 ps of setup slack missing at
+``lane*_valid`` in the top's placed run 4. When ``rst_n`` falls close to a
+clock edge, a copy can resolve one edge after ``core_rst_n``. Its gate then
+closes at edge 3 of the following table, which is still before the units
+enter reset.
 
 The core reset is followed edge by edge in the following table. Edges count
 from the first ``clk`` edge that samples ``rst_n`` low (assertion) or high
@@ -278,16 +285,21 @@ Edge    Assertion                                   Release
 1       First synchronizer stage samples            First synchronizer stage samples
 2       ``core_rst_n`` and the gate copies fall,    ``core_rst_n`` and the copies rise, the
         ready and lane valid fall just after        gates stay closed
-3       Replicas and enables fall, no transfer      Replicas and enables rise, the units are
-        completes                                   reset a last time and the gates open
-4       Units are in reset                          Units run, ready and lane valid are 0 from
+3       ``core_rst_n_units``, the partition         ``core_rst_n_units`` and the partition
+        replicas and the enables fall, no           replicas rise
+        transfer completes
+4       Unit replicas and the partitions' pin       Replicas and pin registers rise, the units
+        registers fall                              and partitions are reset a last time, the
+                                                    enables rise
+5       Units and partitions are in reset           Units run, ready and lane valid are 0 from
                                                     their reset values until the sweep ends
 ======  ==========================================  ==========================================
 
 Transfers complete at edges 1 and 2 only, and at edge 3 on a port or lane
 whose copy resolved one edge late. A reset sampled low at a single edge
-resets the units at edge 4 only. Every gate is closed at edge 4, and at edge 3
-as well unless its copy missed the single low sample.
+resets the units and the partitions at edge 5 only. Every gate is closed at
+edges 4 and 5, and at edge 3 as well unless its copy missed the single low
+sample.
 
 The effect of each reset alone, and the first access after it, are specified
 in the Torrens-VOQ Interface document, section 5. A BIST run ends with a core

@@ -27,8 +27,21 @@ module torrens_voq_tb;
 
   // Ready and lane valid may still be high at the first two clk edges that
   // sample rst_n low (the two synchronizer stages) and must be low from the
-  // third edge on. The ring node follows the same rule on ring_clk.
+  // third edge on. The ring node follows the same rule on ring_clk. A gate
+  // copy may resolve one edge late and pass a transfer at the third edge only
+  // when rst_n falls close to a clk edge, which this testbench never does.
   localparam int  RESET_OPEN_EDGES = 2;
+
+  // Every edge that samples rst_n low puts the units and partitions in reset
+  // at the fifth edge counted from it, so ports and lanes must be closed from
+  // its third to its fifth edge. That reaches the fourth edge after release,
+  // and a single low sample closes them at edges 3 to 5.
+  localparam int  RESET_UNIT_EDGE = 5;
+
+  // A single-edge reset meets the scheduler in one cycle only, at one queue
+  // per lane, so 128 are run to meet most of the 64 queues of each lane there.
+  localparam int  SHORT_RESETS    = 128;
+  localparam int  SHORT_RESET_GAP = 24;
 
   // Ports and lanes close within this many clk edges of the TCK edge that
   // leaves Update-DR with an armed BIST request (toggle synchronizer and gate).
@@ -322,7 +335,7 @@ module torrens_voq_tb;
 
   longint cycle;
   bit     checking;
-  int     reset_low_edges;
+  bit     [RESET_UNIT_EDGE-1:0] reset_low_history;
   bit     was_closed;
   bit     bist_pending;
   bit     bist_closed;
@@ -344,6 +357,7 @@ module torrens_voq_tb;
   longint occupancy_history [HISTORY];
 
   always @(posedge clk) begin
+    bit           reset_closed;
     bit           core_closed;
     bit           lane_exempt;
     bit           lane_taken;
@@ -354,11 +368,8 @@ module torrens_voq_tb;
     cycle++;
 
     // Reset and BIST closure
-    if (rst_n) begin
-      reset_low_edges = 0;
-    end else if (reset_low_edges < 1_000_000) begin
-      reset_low_edges++;
-    end
+    reset_low_history = {reset_low_history[RESET_UNIT_EDGE-2:0], !rst_n};
+    reset_closed      = reset_low_history[RESET_UNIT_EDGE-1:RESET_OPEN_EDGES] != '0;
     if ((bist_pending || bist_closed) && in_ready != '0) begin
       bist_ready_last = cycle;
     end
@@ -369,16 +380,16 @@ module torrens_voq_tb;
       bist_pending = 1'b0;
       bist_closed  = 1'b1;
     end
-    if (reset_low_edges > RESET_OPEN_EDGES) begin
+    if (reset_closed) begin
       bist_pending = 1'b0;
       bist_closed  = 1'b0;
     end
-    core_closed = checking && (reset_low_edges > RESET_OPEN_EDGES || bist_closed);
+    core_closed = checking && (reset_closed || bist_closed);
     if (core_closed && !was_closed) begin
       flush_expected(bist_closed ? "BIST" : "core reset");
     end
     was_closed = core_closed;
-    lane_exempt = reset_low_edges > 0 || bist_pending || bist_closed;
+    lane_exempt = !rst_n || reset_closed || bist_pending || bist_closed;
 
     // Ready and lane valid change only just after a rising edge, so they
     // must not move between the falling edge and the next rising edge.
@@ -1110,6 +1121,26 @@ module torrens_voq_tb;
     release_core_reset();
   endtask
 
+  // Called at the first negedge at which the ports are ready again. Every
+  // port that offers a cell must have it taken at the next edge.
+  task automatic check_first_access(input string when);
+    logic   [PORTS-1:0] offered;
+    longint accepted_before [PORTS];
+    offered = in_valid & in_ready;
+    for (int p = 0; p < PORTS; p++) begin
+      accepted_before[p] = accepted[p];
+    end
+    @(negedge clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (offered[p] && accepted[p] != accepted_before[p] + 1) begin
+        fail($sformatf("port %0d did not take the cell offered at the first ready edge %s", p, when));
+      end
+    end
+    if (offered == '0) begin
+      fail($sformatf("no port offered a cell at the first ready edge %s", when));
+    end
+  endtask
+
   // Writes a hash seed and resets the core, so that the initialization sweep
   // and every later allocation use it
   task automatic reseed_core(input logic [15:0] seed);
@@ -1322,7 +1353,7 @@ module torrens_voq_tb;
     bist_request_cycle = 0;
     bist_ready_last    = 0;
     bist_valid_last    = 0;
-    reset_low_edges    = 0;
+    reset_low_history  = '0;
     ring_reset_edges   = 0;
     ring_in_count      = 0;
     ring_in_core_cycle = 0;
@@ -1694,7 +1725,7 @@ module torrens_voq_tb;
     longint write_cycle;
     longint release_cycle;
     longint accepted_before [PORTS];
-    watchdog_limit = 14000;
+    watchdog_limit = 14000 + SHORT_RESETS * 300;
     set_lanes(70);
     set_traffic(DEST_UNIFORM, 100);
     wait_cycles(200);
@@ -1737,6 +1768,21 @@ module torrens_voq_tb;
     end
     wait_cycles(300);
     drain(3000, "after the core resets");
+
+    // Single-edge core resets in full traffic, each followed by a cell for
+    // every queue that must leave before the next reset
+    set_lanes(100);
+    for (int pulse = 0; pulse < SHORT_RESETS; pulse++) begin
+      set_traffic(DEST_UNIFORM, 100);
+      wait_cycles(SHORT_RESET_GAP + $urandom_range(SHORT_RESET_GAP));
+      pulse_core_reset(1);
+      wait_cycles(RESET_UNIT_EDGE);
+      wait_ports_ready(4'b1111, 300, "after a single-edge core reset");
+      check_first_access("after a single-edge core reset");
+      stop_ports();
+      send_every_queue(1, 300, "after a single-edge core reset");
+      drain(300, "after a single-edge core reset");
+    end
 
     // The initialization sweep runs with the kept hash seed, and every queue
     // of every port works after it

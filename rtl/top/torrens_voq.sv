@@ -90,7 +90,12 @@ module torrens_voq
   // Each unit is reset from a separate register behind the synchronizer, so
   // that the register can be placed at the unit and its tree stays local.
   // The keep attribute stops synthesis from merging the equal registers.
+  // A partition registers its rst_n once more at its pins, so the top's
+  // units take theirs through one more register as well. Both then enter
+  // and leave reset at the same edge, also for a reset that is sampled low
+  // at one edge only, and no read in flight returns into a reset lane.
   logic [PARTITIONS-1:0] core_rst_n_partition;
+  logic                  core_rst_n_units;
   logic                  core_rst_n_write;
   logic                  core_rst_n_read;
   logic                  core_rst_n_bist;
@@ -105,45 +110,50 @@ module torrens_voq
     end
   end
 
-  (* keep *)
   always_ff @(posedge clk) begin
-    core_rst_n_write <= core_rst_n;
+    core_rst_n_units <= core_rst_n;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    core_rst_n_read <= core_rst_n;
+    core_rst_n_write <= core_rst_n_units;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    core_rst_n_bist <= core_rst_n;
+    core_rst_n_read <= core_rst_n_units;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    core_rst_n_tap <= core_rst_n;
+    core_rst_n_bist <= core_rst_n_units;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    core_rst_n_status <= core_rst_n;
+    core_rst_n_tap <= core_rst_n_units;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
-    core_rst_n_ring <= core_rst_n;
+    core_rst_n_status <= core_rst_n_units;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_rst_n_ring <= core_rst_n_units;
   end
 
   // --------------------------------------------------------------------------
   // Port and lane gates
   // --------------------------------------------------------------------------
   // Ready and lane valid fall at the edge at which the core reset
-  // synchronizer asserts, two edges before the units enter reset. Each port
-  // and lane takes that edge from a synchronizer of its own and the next one
-  // from an enable register of its own, so that its gate sits at its pins. A
-  // copy may assert one edge after the core's when rst_n falls near a clock
-  // edge, which is still before the units enter reset.
+  // synchronizer asserts, three edges before the units enter reset. Each
+  // port and lane takes that edge from a synchronizer of its own and the
+  // edges up to the units' reset from an enable register of its own, so
+  // that its gate sits at its pins. A copy may assert one edge after the
+  // core's when rst_n falls near a clock edge, which is still before the
+  // units enter reset.
   // The enables close a port one cycle after BIST, a fatal error or a CONTROL
   // write. The port's enable also closes its ingress logic, so the acceptance
   // seen there matches the pin.
@@ -166,7 +176,7 @@ module torrens_voq
     );
 
     always_ff @(posedge clk) begin
-      port_enable[port] <= core_rst_n & control_enable[port] & init_done & ~fatal & ~bist_hold;
+      port_enable[port] <= core_rst_n & core_rst_n_units & control_enable[port] & init_done & ~fatal & ~bist_hold;
     end
   end
 
@@ -179,7 +189,7 @@ module torrens_voq
 
     (* keep *)
     always_ff @(posedge clk) begin
-      lane_enable[lane] <= core_rst_n & ~bist_hold;
+      lane_enable[lane] <= core_rst_n & core_rst_n_units & ~bist_hold;
     end
 
     assign lane_open[lane] = lane_reset_n[lane] & lane_enable[lane];
