@@ -89,7 +89,7 @@ Layer  Width         Pitch       Offset     Use
 M1     0.018 um      0.54 um     0          Rails on the cell rows
 M2     0.018 um      0.54 um     0          Rails on the cell rows
 M4     (macro)       ..          ..         SRAM supply stripes
-M5     0.120 um      5.4 um      0.300 um   Straps, pairs
+M5     0.120 um      2.7 um      0.300 um   Straps, pairs
 M6     0.288 um      5.4 um      0.513 um   Straps, pairs
 M7     0.416 um      5.4 um      1.0 um     Supply pins, pairs
 =====  ============  ==========  =========  ======================
@@ -97,3 +97,8 @@ M7     0.416 um      5.4 um      1.0 um     Supply pins, pairs
 The M6 to M7 vias use a cut pitch of 0.08 um, because the default array puts
 the cuts 34 nm apart where the rules want 45 nm. Signals are routed on M2 to
 M6.
+
+The M5 straps are twice as dense as those above them, because the drop of the
+partition is set by the thin M1 and M2 rails between a cell and the nearest
+M5 strap. With a 5.4 um pitch, the static drop reached 0.54% at single clock
+buffers, where the partition's share of the limit is 0.4% (run 5).

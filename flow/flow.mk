@@ -16,7 +16,7 @@ PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(abspath $(PARTITION_WORK)) \
                  PARTITION_RTL="$(abspath $(PARTITION_RTL))" \
                  DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
-                 NUM_CORES=4
+                 NUM_CORES=8
 
 # =============================================================================
 # Stage inputs

@@ -17,7 +17,7 @@ the same flow with the chains stitched after global placement. It placed
 with two chains of 1,727 and 1,726 flops, needed 3,186 hold buffers after
 the tree (the shift paths add short paths), and was stopped in the second
 detailed-routing iteration (12,747 violations after the first) for want of
-time. Every figure below is run 5's.
+time. Sections 2 to 5 give run 5's figures, and sections 6 to 8 run 7's.
 
 The stages took the following times on 4 threads.
 
@@ -148,16 +148,99 @@ the constraint checks) were still running when this record was written.
     fail output_setup/func/SS: -0.001076 ns (at least 0), free_entry[22]$_DFF_P_/QN to free_entry[22]; 1 of 1241 endpoints miss
     fail output_setup/bist/SS: -0.001076 ns (at least 0), free_entry[22]$_DFF_P_/QN to free_entry[22]; 1 of 1241 endpoints miss
 
-6 Open Items
+6 Run 7
+=======
+
+Run 7 is the partition with its scan chains stitched and the M5 straps at
+half their former pitch, on the RTL of ``8b44ed8`` (the partition's own RTL is
+that of run 5) and the flow of the commit that records it. It ran on 8 threads
+from synthesis to GDS.
+
+**IR drop.** Run 5's drop of 0.54% sat at single clock buffers, each with
+about 55 uA, which reach the M5 straps only through the thin M1 and M2 rails.
+At a 5.4 um strap pitch a cell can sit 2.7 um of rail from the nearest strap.
+The M5 straps now repeat every 2.7 um, which halves that run of rail and the
+current through each via stack. The M5 pins at the edge step around the
+straps as before.
+
+The stages took the following times on 8 threads.
+
+=====================  ==========  ============================================
+Stage                  Time        Result
+=====================  ==========  ============================================
+Synthesis              2 min       19,622 cells before scan
+Floorplan and grid     3 min       core 189.324 x 135.270 um
+Placement              10 min      2 chains of 1,727 and 1,726 flops, WNS
+                                   +5.6 ps, 54.1% utilization
+Clock tree and repair  8 min       3,043 hold buffers, WNS +0.4 ps, hold
+                                   +9.5 ps
+Global route           15.8 min    no overflow, 664 more hold buffers
+Detailed route         90.8 min    14,013, 3,510, 3,050, 161, 4, then 1
+                                   violation to iteration 20
+Final report and GDS   5 min       WNS +21.6 ps, no setup or hold violation
+=====================  ==========  ============================================
+
+The stitched chains add short paths between neighbouring flops, so the tree
+needed 3,043 hold buffers against run 5's 2,135. The one routing violation
+is the same as run 5's, and its cause is now known. The link macros of banks
+0 and 1 are stacked with no gap (bank 1 from 52.32 to 94.32 um, bank 0 from
+94.32 to 136.32 um), and the violation lies at bank 0's lowest pin on M4,
+where any M4 access stays within the spacing rule of the macro below::
+
+  violation type: Metal Spacing
+    srcs: inst:g_bank\[1\].u_cell_bank.u_link.u_macro net:g_bank\[0\].u_cell_bank.read_link\[0\]
+    bbox = (54.5280, 94.3200) - (54.5520, 94.3680) on Layer M4
+
+The effect of the two changes is given in the following table.
+
+==================================  ====================  ====================
+Item                                Run 5                 Run 7
+==================================  ====================  ====================
+Scan chains                         not stitched          2, stitched
+M5 strap pitch                      5.4 um                2.7 um
+Hold buffers after the tree         2,135                 3,043
+Detailed route (threads)            145.9 min (4)         90.8 min (8)
+Final WNS at SS (flow)              -1.25 ps              +21.6 ps
+Static drop, VDD and VSS            0.54%, 0.47%          0.29%, 0.26%
+Routed utilization                  55.3%                 55.7%
+SLVT share of the routed cells      11.3%                 20.5%
+==================================  ====================  ====================
+
+7 Sign-off of Run 7
+===================
+
+``signoff run signoff/voq_partition.toml`` on run 7 passed lock, design,
+placement, grid, size, structure, LVS, equivalence, crossings, coverage
+(100% of lines and branches), parasitics, electrical, corners, macros, bench,
+power, DRC, mutants (29 of 30, and 16 of 20 in control logic), the RTL
+check, exceptions, clocks, constrained and sdc. IR drop and the gate-level
+runs now pass, and their pending rows were removed. The record check asks
+for ``runs/signoff.csv``, which a run with ``--record`` writes. What stays
+open is listed below with the tool's lines.
+
+* routing: the violation of section 6::
+
+    fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: g_bank[0].u_cell_bank.read_link[0] and inst:g_bank[1].u_cell_bank.u_link.u_macro at 54.540 94.344 um
+
+* slack: every setup check passes (+10.5 ps at SS in func and bist). Hold at
+  FF misses by 0.35 ps at two inputs in each mode::
+
+    fail hold/func/FF: -0.000349 ns (at least 0), wr0_cell[14] to u_write_crossbar.bus_cell[14]$_DFF_P_/D; 2 of 7964 endpoints miss, by 0.00041 ns in all
+
+The other figures of the run are a drop of 2.06 mV (0.29%), 40.4 mW at the
+peak workload, a clock skew of 55 ps and a clock arrival of 233 ps at SS.
+``scan_shift.py`` shifted both chains of the final netlist (``SCAN PASS: 2
+chains shifted for 1827 cycles``).
+
+8 Open Items
 ============
 
-* Run 6 with the stitched chains must be run again to the end, and sign-off
-  must run on it.
-* The one M4 spacing violation at the link macro pin needs an ECO.
-* The drop at the clock buffers on the pin edge needs a denser grid there or
-  smaller buffers, and ``free_entry[22]`` a stronger output buffer.
-* The RTL's assertions must hold off until a core reset has been seen, so
-  that the gate-level runs from random starts judge only what follows the
-  reset.
-* The sign-off checks that had not finished (clocks, sdc, constrained,
-  exceptions) must be read from a complete run.
+* The stacked link macros need a gap, so that the lowest pin of the upper
+  one can be reached on M4. That changes the floorplan and needs a new run.
+* The two input hold misses of 0.35 ps need an ECO on the routed database.
+  A first ECO script repaired run 5's timing in its own estimate, but the
+  detailed router then reported about 593,000 violations at 30% of its first
+  iteration on the repaired database and crashed in one attempt, so the
+  stage is not part of the flow yet.
+* The partition's routed abstract (``make partition-abstract
+  PARTITION_VIEW_STAGE=final``) is written from run 7, one corner a session.

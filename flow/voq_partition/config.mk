@@ -60,7 +60,7 @@ export VOQ_CELL_GROWTH = 1.10
 export VOQ_MACRO_GAP   = 1.08
 export VOQ_MACRO_HALO  = 2.16
 
-export VOQ_M5_STRAP_PITCH  = 5.4
+export VOQ_M5_STRAP_PITCH  = 2.7
 export VOQ_M5_STRAP_OFFSET = 0.300
 
 export MIN_ROUTING_LAYER = M2
