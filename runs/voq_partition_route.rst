@@ -214,9 +214,13 @@ placement, grid, size, structure, LVS, equivalence, crossings, coverage
 (100% of lines and branches), parasitics, electrical, corners, macros, bench,
 power, DRC, mutants (29 of 30, and 16 of 20 in control logic), the RTL
 check, exceptions, clocks, constrained and sdc. IR drop and the gate-level
-runs now pass, and their pending rows were removed. The record check asks
-for ``runs/signoff.csv``, which a run with ``--record`` writes. What stays
-open is listed below with the tool's lines.
+runs now pass, and their pending rows were removed. The record check asked
+for ``runs/signoff.csv``. A second full run with ``--record`` wrote its 27
+figures and ended with::
+
+  SIGNOFF OPEN voq_partition (not signed off): 25 passed; open: routing, slack
+
+What stays open is listed below with the tool's lines.
 
 * routing: the violation of section 6::
 
