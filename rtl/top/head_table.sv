@@ -22,17 +22,28 @@ module head_table
 );
 
   // BIST collar
+  logic        bist_select;
   logic        macro_read_enable;
   logic [5:0]  macro_read_address;
   logic        macro_write_enable;
   logic [5:0]  macro_write_address;
   logic [63:0] macro_write_data;
 
-  assign macro_read_enable   = bist_active ? bist_read_enable   : read_enable;
-  assign macro_read_address  = bist_active ? bist_read_address  : read_address;
-  assign macro_write_enable  = bist_active ? bist_write_enable  : write_enable;
-  assign macro_write_address = bist_active ? bist_write_address : write_address;
-  assign macro_write_data    = bist_active ? bist_write_data    : 64'(write_slot);
+  // The collar's select comes from a register of its own beside the table,
+  // because one register cannot reach the selects of all eight tables in a
+  // cycle. The engine's first access is a cycle after bist_active rises, so
+  // the copy is in time. The keep attribute stops synthesis from merging the
+  // copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bist_select <= bist_active;
+  end
+
+  assign macro_read_enable   = bist_select ? bist_read_enable   : read_enable;
+  assign macro_read_address  = bist_select ? bist_read_address  : read_address;
+  assign macro_write_enable  = bist_select ? bist_write_enable  : write_enable;
+  assign macro_write_address = bist_select ? bist_write_address : write_address;
+  assign macro_write_data    = bist_select ? bist_write_data    : 64'(write_slot);
 
   regfile_64x64 u_macro (
     .clk           (clk),

@@ -1,0 +1,131 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst : testbench, coverage and mutation results
+.. ----------------------------------------------------------------------------
+
+=================================
+Torrens-VOQ Verification Record
+=================================
+
+1 Testbench
+===========
+
+The testbench (``tb/torrens_voq_tb.sv``) drives the top's ports and checks
+them against the Torrens-VOQ Interface document. Every accepted cell must
+leave exactly once, on its lane, in order within its queue, with its data and
+descriptor, and ready and valid must follow the reset and BIST rules of its
+section 5. The partition is tested where it stands, inside the top. The twelve
+runs that the sign-off command executes are fixed in ``design.json``. They are
+listed below with their simulation times on RTL ``8b44ed8``, whose top differs
+from the present one only in the BIST select of the tables.
+
+==================  ========  ===============================================
+Run                 Time (s)  Covers
+==================  ========  ===============================================
+workload            0.26      All ports and lanes busy, uniform destinations
+order               0.52      Order within a queue, two cells back to back
+fill                2.12      Buffer filled to its last slot from four ports
+                              and from one
+hot_queue           0.55      One queue, the ceiling of one cell in 8 cycles
+backpressure        0.39      Lanes that hold ready low
+reset_core          3.60      Core resets in traffic, 128 of them sampled low
+                              at a single edge, first access after each
+reset_ring          0.20      Ring reset alone in traffic
+bist                5.74      BIST in traffic, one faulty link memory at a
+                              time
+status              0.35      Status registers across each reset
+mixed               0.52      Configuration writes in traffic
+link_error          0.24      Link parity error, fatal state
+link_error_cell     0.58      Payload parity error count
+==================  ========  ===============================================
+
+2 Coverage and Mutants
+======================
+
+The sign-off command measures line and branch coverage of the RTL over the
+twelve runs and draws mutants from the synthesized netlist, 30 from all logic
+and 20 from control logic. The figures on RTL ``8b44ed8`` are given in the
+following table. The top's figures are those of the present RTL, and the
+partition's those of its sign-off run on run 7.
+
+=============================  ==================  ==================
+Item                           torrens_voq         voq_partition
+=============================  ==================  ==================
+Lines covered                  99.8%               100%
+Branches covered               99.6%               100%
+Mutants caught, all logic      27 of 30            29 of 30
+Mutants caught, control        19 of 20            16 of 20
+=============================  ==================  ==================
+
+3 Surviving Mutants
+===================
+
+Each surviving mutant was applied by hand to a copy of the RTL and run
+through all twelve runs with the sign-off command's own compile line. Those
+listed below change no behaviour that the Interface document defines, so no
+test can catch them without asserting more than the specification requires.
+
+**Top, survivor 2.** The gate of output 0x3C of port 2's sweep decoder in
+the queue state ignores ``init_valid``. The decoder's inputs, ``init_dest``
+and ``init_slot``, are loaded together only by a sweep step, and port 2 holds
+0x1F after its sweep, so the gate never acts once the sweep has ended. During
+a sweep it writes again the value that the sweep step just wrote. A core reset
+right after step 28 leaves one head-bank register different until step 28 of
+the next sweep rewrites it, and no cell can enter or be picked before that
+sweep ends. The twelve runs pass, and a copy that also resets the core at
+every offset from 0 to 99 cycles into the sweep passed for three seeds.
+
+**Top, survivor 8.** Lane 2 may ask for bank 3 again right after a match
+there, even when the bank holds no second queue of the lane. The match can
+then end without a read, and the lane's credit comes back, as section 4 of
+the specification allows. Reads still never meet a write or a second read,
+and data, order within a queue and the FIFO bound do not change. Only the
+choice between queues and the share of empty matches change, which the
+Interface document leaves free apart from the 0.95 floor. The workload figure
+over seeds 1 to 8 was 0.9609 to 0.9690 with the mutant against 0.9606 to
+0.9680 without it.
+
+**Top, survivor 108.** The functional write enable of port 3's tail table is
+held at 1, so outside BIST the table writes its last word again at its last
+address in every idle cycle. The write pipeline's address and data registers
+change only with a new write, so the table keeps its contents. After a core
+reset the stale word lands before the first write of the initialization
+sweep, which then writes every entry. A copy with this change in all four
+tail tables passed all twelve runs, from the bench's own start and from all
+ones.
+
+**Top, survivor 27.** The chip enable of one link SRAM is held at 1, so the
+macro also reads in idle cycles. Its write enable is never 1 without the chip
+enable, so the stored words do not change, and the read crossbar and the BIST
+compare use the macro's output only in the cycle after a real read. The cost
+is the power of the idle reads. A copy that inverts the output of all twelve
+link macros in every cycle that does not follow a real read also passes.
+
+**Partition, survivor 23.** Lane 2's term of the single-read check of bank 0
+in the read crossbar is held at 1, so two lanes reading one bank at one edge
+would return a normal read instead of both error bits. The read scheduler
+never matches two lanes to one bank, and a copy of the RTL with an error on
+two accesses to one bank at one edge passed all twelve runs. The guard is
+therefore never exercised from the ports.
+
+**Partition, survivors 101 and 106.** The enable of the three memories of
+bank 1 (101) or bank 2 (106) is held at 1 in functional mode. A real access
+keeps its address and write enable, so the only change is an extra read of
+entry 0 in idle cycles, whose data reaches no output, because the return
+registers select a bank only in the cycle after a real read of it. The cost
+is power.
+
+4 Known Weaknesses
+==================
+
+**Partition, survivors 105 and 109.** These two mutants shorten the BIST
+engine's four-cycle drain after its last read, which covers the compare
+pipeline. A wrong word that only the last read or two of the March sees is
+then reported as done without fail, which section 7 of the Interface
+document forbids. The link memory model corrupts one numbered write of a run,
+and the bench's ``bist`` run corrupts write 20, which is read again about
+2,300 cycles before the end. With write 1,025 instead
+(``+link_fault_write=1025``), mutant 105 fails the run (``BIST run 0 passed,
+but one link memory held a faulty word``) and the RTL passes. Mutant 109
+only removes the counter's reset, and the simulation starts it at 0. A run
+that plants a late fault in every BIST run, next to the early one, is still
+to be added to the bench's run list.
