@@ -28,16 +28,24 @@ voq_partition, run 5      3       GDS            -1.25     -1.25    0 viol  0   
 voq_partition, run 6      3       stopped        \-        \-       \-      0         \-     \-
 torrens_voq, run 3        3       placed         -730.1    -862673  \-      8,332     \-     see record
 torrens_voq, run 4        3       placed         -599.5    -131199  \-      \-        \-     see record
+torrens_voq, run 5        3       placed         -42.0     -1009    \-      \-        \-     see record
+torrens_voq, run 6        3       placed         -90.9     -3346    \-      \-        \-     see record
+voq_partition, run 7      3       GDS            +21.6     0        0 viol  0         1      3,696 um2
+torrens_voq, run 7        3       placed         -88.3     -4274    \-      \-        \-     see record
+torrens_voq, run 8        3       placed         -223.3    -2728    \-      \-        \-     see record
 ========================  ======  =============  ========  =======  ======  ========  =====  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
-5 and 6 in ``voq_partition_route.rst``, and the top runs in
+5 to 7 in ``voq_partition_route.rst``, and the top runs in
 ``torrens_voq_place.rst``. Run 5's timing is the flow's final report with
 extracted parasitics, its hold column the count of hold violations, and its
 DRC count that of the detailed router. Run 6 adds the stitched scan chains to
-run 5 and was stopped in its second detailed-routing iteration. The top's runs 1 and 2 rest on a
+run 5 and was stopped in its second detailed-routing iteration. Run 7 routes
+the stitched chains with the denser M5 straps to a GDS, and its area is the
+standard-cell area of the routed design. The top's runs 1 and 2 rest on a
 hand-written view of the 4-bank partition and stopped before a legal
 placement, so they have no timing. Run 3 rests on a view of the 3-bank
 partition written from its resized global placement, so its partition
 timing is an estimate. Overflow is that of a trial global route after
-placement.
+placement. The top's runs 5 and 6 rest on the abstract of the placed
+3-bank partition, and runs 7 and 8 on that of partition run 7.

@@ -237,3 +237,62 @@ gate that combines a port signal with one far flop (``core_rst_n``,
 gives each port and lane a gate register of its own, which has a single load
 and is placed at it, and pipelines the tally update. It was being written
 when this record was made and has not been placed.
+
+7 Runs 5 to 8
+=============
+
+Runs 5 to 8 placed the RTL after the port gates, the lending hand-over and
+the pick's register copies of commit ``67c78dd``, with the scan chains
+stitched (chains 8 to 10 of 12,664 flops on ``clk``, chain 11 of 114 flops
+on ``ring_clk``) and placed trees for ``scan_en`` and each reset replica.
+Runs 5 and 6 used the abstract of the placed partition, runs 7 and 8 that of
+the routed partition (run 7 of ``voq_partition_route.rst``). The results of
+the flow's placement report at SS are given in the following table, with the
+cause of the worst path read from a separate timing session on each placed
+database.
+
+=====  ==========  ==========  =========  =========  ==============================================
+Run    RTL         Abstract    WNS (ps)   Failing    Worst path
+=====  ==========  ==========  =========  =========  ==============================================
+4      85414ba     placed      -599.5     \-         lane gate on ``core_rst_n``
+5      67c78dd     placed      -42.0      53         tail table read data to ``entry_next``
+6      8b44ed8     placed      -90.9      222        write arbiter loop, unsized gates
+7      8b44ed8     routed      -88.3      215        ``bist_active`` to the selects of 8 tables
+8      d1bb346     routed      -223.3     32         BIST write data, 30 buffers in series
+=====  ==========  ==========  =========  =========  ==============================================
+
+Run 5 met the target of -53 ps. Its TNS was -1,009 ps, and the allocator's
+hand-over, which failed by 150 ps in a trial before the lending cycle, no
+longer appears. Commit ``8b44ed8`` then added one reset register in front of
+the top's unit replicas, which fixes a functional fault, and its two
+placements missed by about 90 ps on paths that had passed in run 5.
+
+In run 6 the write arbiter's loop from ``candidate_valid`` to
+``candidate_bank`` passed an INVx1 driving 17.9 fF with a 193 ps slew, so
+the placement's estimate rests on gates that the post-tree repair will size.
+In run 7 ``bist_active`` reached the collar selects of the eight tables
+through eight BUFx24 and BUFx16 buffers in series (1,068 ps), which commit
+``d1bb346`` answered with a select register beside each table.
+
+Run 8 removed those paths and the write arbiter's. Its 32 failing endpoints
+fall into two classes::
+
+  -223.3  u_bist_controller.write_value_q  to  g_port[2].u_tail_table ... wdata_in[12]
+  -82.8   lane3_ready                      to  g_lane_output[3] ... store_fill[6]
+
+Synthesis shares one NOR2 of the select and the BIST write value across the
+64 data pins of a table. The placement's repair buffered that net along the
+macro's pin edge as a chain of 30 BUFx3 in series, 27 ps each, where a tree
+of three levels would do. The lane paths run from ``lane_ready`` through the
+FIFO's fill count.
+
+8 Open Items
+============
+
+* The BIST write data of each table needs a buffer tree rather than the
+  chain that placement repair builds. A tree from the flow's own fanout
+  script, or a write value register at each table with its own select gate
+  per group of bits, are the candidates.
+* ``lane_ready`` into the lane FIFO's fill count misses by up to 83 ps.
+* The top has no clock tree, routing or sign-off yet. Its global-route
+  congestion was last measured on run 3.
