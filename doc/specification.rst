@@ -428,12 +428,15 @@ and queue state are reworked.
 The reference model (``model/voq_model.py``, 20,000 cycles, seed 1) gives
 the rates below with every port offering a cell each cycle, destinations
 uniform over the 64 values of dest, and lanes always ready. The testbench's
-workload run measures the RTL in the same way over 2,000 cycles.
+workload run measures the RTL in the same way over 2,000 cycles, as cells
+delivered. Its 12-bank figure is that of the RTL of ``d1bb346``, and its
+16-bank figure comes from an earlier RTL at 4 banks per partition and was not
+repeated since.
 
 =======  ===============  ===================
 Banks    Model            Testbench on RTL
 =======  ===============  ===================
-12       0.9711           0.9670
+12       0.9711           0.9641
 16       0.9827           0.9792
 20       0.9883           not run
 =======  ===============  ===================
