@@ -248,3 +248,9 @@ chains shifted for 1827 cycles``).
   stage is not part of the flow yet.
 * The partition's routed abstract (``make partition-abstract
   PARTITION_VIEW_STAGE=final``) is written from run 7, one corner a session.
+* The partition's synthesis depends on the checkout's path. A clean clone
+  elsewhere read the same inputs (equal content hashes) but synthesized a
+  different netlist, whose placement had a core 189.378 um wide instead of
+  189.324 um and 12.3% SLVT cells instead of 24.0%. Results therefore repeat
+  only within one checkout, and the synthesis must be made independent of
+  the source paths.
