@@ -33,6 +33,7 @@ torrens_voq, run 6        3       placed         -90.9     -3346    \-      \-  
 voq_partition, run 7      3       GDS            +21.6     0        0 viol  0         1      3,696 um2
 torrens_voq, run 7        3       placed         -88.3     -4274    \-      \-        \-     see record
 torrens_voq, run 8        3       placed         -223.3    -2728    \-      \-        \-     see record
+torrens_voq, run 8        3       clock tree     -31.4     -150     -79.2   \-        \-     see record
 ========================  ======  =============  ========  =======  ======  ========  =====  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -48,4 +49,6 @@ placement, so they have no timing. Run 3 rests on a view of the 3-bank
 partition written from its resized global placement, so its partition
 timing is an estimate. Overflow is that of a trial global route after
 placement. The top's runs 5 and 6 rest on the abstract of the placed
-3-bank partition, and runs 7 and 8 on that of partition run 7.
+3-bank partition, and runs 7 and 8 on that of partition run 7. The clock-tree row of
+run 8 is the flow's own report after the tree's repair, and its hold column
+gives the worst hold slack in ps.

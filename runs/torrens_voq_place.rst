@@ -286,9 +286,34 @@ macro's pin edge as a chain of 30 BUFx3 in series, 27 ps each, where a tree
 of three levels would do. The lane paths run from ``lane_ready`` through the
 FIFO's fill count.
 
-8 Open Items
+8 Clock Tree on Run 8
+=====================
+
+``make top-cts`` then built the top's clock tree on run 8 and repaired it in
+39 minutes on 8 threads. Each table's clock pins got a buffer of their own
+(``cts_finish``), three levels above the flops' leaf level. The repair
+brought setup at SS from -254.6 ps to -31.4 ps, with 10 endpoints left at
+clock-gate enables, but stopped short on hold::
+
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 39515 endpoints with hold violations.
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 3297 hold buffers.
+  worst slack max -31.4
+  worst slack min -79.2
+
+The hold repair began at -103.7 ps and a TNS of -439,599 ps, and its worst
+endpoint stayed the scan input of ``w2_dest[5]`` in port 2's ingress. The
+stitched chains join neighbouring flops that can sit on different gated
+branches of the tree, so a shift path between them sees the skew of two
+branches. This run is a trial, and routing was not started.
+
+9 Open Items
 ============
 
+* The hold of the top's scan paths needs chains that keep to one gated
+  branch where they can, or a lockup at each change of branch, before the
+  top is routed.
 * The BIST write data of each table needs a buffer tree rather than the
   chain that placement repair builds. A tree from the flow's own fanout
   script, or a write value register at each table with its own select gate

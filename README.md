@@ -21,7 +21,8 @@ The design is not signed off. The partition has been routed to a GDS with
 its scan chains stitched (run 7), and `signoff` ends with `SIGNOFF OPEN` on
 it: 25 checks pass, and one M4 spacing violation and a hold miss of 0.35 ps
 at FF stay open. The top is placed on the routed partition's abstract, and
-has no clock tree or routing yet. The open items with their figures are
+has a trial clock tree (setup -31.4 ps, hold -79.2 ps on scan paths after
+repair) and no routing yet. The open items with their figures are
 listed in `signoff/pending`, in the run records and in
 `doc/verification.rst`. The top's placement met -53 ps once (run 5, -42.0 ps),
 but two later RTL changes moved its worst path, and the present RTL misses by
