@@ -53,7 +53,8 @@ utilization after 15% growth for the clock tree and repair, less the area
 beside the partitions in the channels and the east column.
 
 The derivation is given in the following table for the partition abstract
-with three banks (``2_outline.txt`` in the top's reports).
+with three banks and the top's netlist of the RTL freeze (``2_outline.txt``
+of top run 14).
 
 =================================  ========================  =================
 Item                               Rule                      Value
@@ -62,9 +63,9 @@ Partition outline                  abstract                  191.538 x 137.430 u
 Crossing wires                     partition pins            2,558
 Spine height for wires             2,558 / (36.5 x 0.55)     146.04 um
                                    + 32.3 x 0.57
-Top standard-cell area             scan netlist              21,704 um2
+Top standard-cell area             scan netlist              22,540 um2
 Register-file area                 8 x 8.36 x 28             1,873 um2
-Spine height for cells             area bound                73.04 um
+Spine height for cells             area bound                76.99 um
 Spine height                       larger, whole rows        146.07 um
 Core width                         2 x 191.538 + 10.08       443.178 um
                                    + 50, whole sites
@@ -77,6 +78,11 @@ The margins are 1.296 um on the west and east sides and 1.08 um on the south
 and north sides. They hold the pins outside the rows. The spine is set by its
 wires, so the die follows the partition's outline and changes only when the
 partition's outline or pin count does.
+
+At the RTL freeze (commit ``18c87c1``) this core was written into the top's
+``config.mk`` as ``VOQ_FROZEN_CORE``. The floorplan keeps it from then on and
+stops when the derived core area differs from it by more than 3%
+(``flow/common/frozen_outline.tcl``).
 
 3 Pins
 ======

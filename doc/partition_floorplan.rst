@@ -12,26 +12,34 @@ Torrens-VOQ Partition Floorplan
 The partition is a 1.4:1 rectangle whose core holds the standard cells and
 the nine SRAM macros at 54% utilization. The flow computes the outline from
 the synthesized netlist after the flip-flops have been replaced by scan
-flip-flops, so the outline follows the netlist until it is fixed at RTL freeze.
-The cell area is raised by 10% for the clock tree, timing repair and hold
-buffers that come after placement.
+flip-flops. The cell area is raised by 10% for the clock tree, timing repair
+and hold buffers that come after placement. At the RTL freeze (commit
+``18c87c1``) the derived core was written into the partition's ``config.mk``
+as ``VOQ_FROZEN_CORE``, and the floorplan keeps it from then on; the
+derivation still runs, and a netlist whose derived core area differs from
+the frozen one by more than 3% stops the floorplan
+(``flow/common/frozen_outline.tcl``).
 
-The derivation for the 3-bank partition is given in the following table.
+The derivation for the frozen 3-bank netlist is given in the following table
+(partition run 10, ``2_outline.txt``).
 
 ==========================================  ===============
 Item                                        Value
 ==========================================  ===============
-Cell area with scan flip-flops              2,989 um2
+Cell area with scan flip-flops              2,993 um2
 Allowance for tree, repair and hold         10%
 Macro area (6 x 256x128, 3 x 256x64)        10,534 um2
-Core area at 54%                            25,594 um2
-Core, width x height                        189.324 x 135.270 um
+Core area at 54%                            25,604 um2
+Core, width x height                        189.378 x 135.270 um
 Margin, each side                           1.08 um
-Die, width x height                         191.484 x 137.430 um
+Die, width x height                         191.538 x 137.430 um
 ==========================================  ===============
 
 The width is rounded up to whole sites (0.054 um) and the height to whole rows
-(0.270 um). The margin keeps the pins below the first row.
+(0.270 um). The margin keeps the pins below the first row. Synthesis of the
+frozen RTL is not fully repeatable (``runs/voq_partition_route.rst``): the
+other netlist that it gives derives a core of 189.324 x 135.270 um, 0.03%
+less area, and is placed in the frozen core.
 
 2 Macros
 ========

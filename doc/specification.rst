@@ -449,3 +449,28 @@ Banks    Model            Testbench on RTL
 
 One hot queue drains at 0.1248 cells per cycle in the model and 0.1250 in the
 testbench, the ceiling of one read every 8 cycles.
+
+11 RTL Freeze
+=============
+
+The RTL froze at commit ``18c87c1``: ``rtl/`` has not changed since, and the
+partition run 10 and 11 and top run 14 implement it. From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and the
+commit that makes it names the reason.
+
+The outlines that the floorplans derived from the frozen netlists are kept
+from the freeze on (``VOQ_FROZEN_CORE`` in each level's ``config.mk``; a
+netlist whose derived core area lies more than 3% away stops the floorplan):
+
+==============  ==========================  ==========================  ================================================
+Level           Core                        Die                         Derived from
+==============  ==========================  ==========================  ================================================
+Partition       189.378 x 135.270 um        191.538 x 137.430 um        2,993 um2 of scan cells grown by 10% and
+                                                                        10,534 um2 of SRAMs at 54% utilization, 1.4:1
+Top             443.178 x 421.200 um        445.770 x 423.360 um        four partitions and a spine of 146.07 um, set
+                                                                        by the 2,558 wires that cross it; the top's
+                                                                        22,540 um2 of cells at 55% would need 76.99 um
+==============  ==========================  ==========================  ================================================
+
+The derivations are given in the Torrens-VOQ Partition Floorplan and the
+Torrens-VOQ Top Floorplan.

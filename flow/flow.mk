@@ -24,7 +24,7 @@ PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PARTITION_SYNTH_INPUTS     = rtl/voq_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(PARTITION_RTL) \
                              $(sort $(wildcard constraints/voq_partition/*.sdc)) \
                              flow/voq_partition/config.mk flow/common/synth.tcl
-PARTITION_FLOORPLAN_INPUTS = flow/voq_partition/config.mk flow/common/scan_replace.tcl \
+PARTITION_FLOORPLAN_INPUTS = flow/voq_partition/config.mk flow/common/scan_replace.tcl flow/common/frozen_outline.tcl \
                              $(sort $(wildcard flow/voq_partition/*.tcl))
 PARTITION_PLACE_INPUTS     = flow/voq_partition/config.mk flow/common/scan_stitch.tcl flow/common/scan_hops.tcl \
                              flow/common/place_checks.tcl

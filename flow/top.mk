@@ -74,7 +74,7 @@ TOP_SYNTH_INPUTS     = rtl/voq_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(TOP_
                        $(sort $(wildcard constraints/torrens_voq/*.sdc)) \
                        flow/torrens_voq/config.mk flow/common/synth.tcl \
                        $(PARTITION_LEF)
-TOP_FLOORPLAN_INPUTS = flow/torrens_voq/config.mk flow/common/scan_replace.tcl \
+TOP_FLOORPLAN_INPUTS = flow/torrens_voq/config.mk flow/common/scan_replace.tcl flow/common/frozen_outline.tcl \
                        flow/torrens_voq/outline.tcl flow/torrens_voq/floorplan.tcl \
                        flow/torrens_voq/pdn.tcl flow/torrens_voq/bumps.tcl \
                        $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)

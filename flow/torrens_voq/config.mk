@@ -78,6 +78,14 @@ export VOQ_KEEPOUT        = 40.0
 export VOQ_TABLE_HALO     = 2.16
 export VOQ_TAIL_OFFSET    = 15.0
 
+# The RTL froze at 18c87c1. The core that the floorplan derived from that
+# netlist and the routed partition's abstract (top run 14, 2_outline.txt;
+# its spine is set by the wires that cross it) is kept from then on; a
+# derived core area more than 3% away from it stops the floorplan
+# (flow/common/frozen_outline.tcl).
+export VOQ_FROZEN_CORE      = 443.178 421.200
+export VOQ_FROZEN_TOLERANCE = 0.03
+
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 

@@ -87,6 +87,12 @@ set row_gap  [expr { ceil($row_gap / $pin_step) * $pin_step }]
 set core_width  [expr { ceil((2 * $partition_width + $row_gap + $east_column) / 0.054) * 0.054 }]
 set core_height [expr { 2 * $partition_height + $spine }]
 set core_height [expr { ceil($core_height / $row_height) * $row_height }]
+set derived_width  $core_width
+set derived_height $core_height
+
+# After RTL freeze the frozen core stands, as long as the netlist still fits.
+source $::env(VOQ_FLOW_DIR)/common/frozen_outline.tcl
+lassign [voq_frozen_outline torrens_voq $core_width $core_height] core_width core_height
 set die_width  [expr { $core_width + 2 * $margin_x }]
 set die_height [expr { $core_height + 2 * $margin_y }]
 
@@ -102,6 +108,7 @@ puts $report [format "table_area_um2   %10.1f" $table_area]
 puts $report [format "spine_wires_um   %10.2f" $spine_for_wires]
 puts $report [format "spine_cells_um   %10.2f" $spine_for_cells]
 puts $report [format "spine_um         %10.2f" $spine]
+puts $report [format "derived_core_um  %10.3f x %.3f" $derived_width $derived_height]
 puts $report [format "core_um          %10.3f x %.3f" $core_width $core_height]
 puts $report [format "die_um           %10.3f x %.3f" $die_width $die_height]
 close $report

@@ -66,6 +66,13 @@ export VOQ_CELL_GROWTH = 1.10
 export VOQ_MACRO_GAP   = 1.08
 export VOQ_MACRO_HALO  = 2.16
 
+# The RTL froze at 18c87c1. The core that the floorplan derived from that
+# netlist at 54% utilization (partition runs 10 and 11, 2_outline.txt) is
+# kept from then on; a netlist whose derived core area differs from it by
+# more than 3% stops the floorplan (flow/common/frozen_outline.tcl).
+export VOQ_FROZEN_CORE      = 189.378 135.270
+export VOQ_FROZEN_TOLERANCE = 0.03
+
 export VOQ_M5_STRAP_PITCH  = 2.7
 export VOQ_M5_STRAP_OFFSET = 0.300
 

@@ -35,6 +35,12 @@ set site_width 0.054
 set row_height 0.270
 set core_width  [expr { ceil(sqrt($core_area * $aspect) / $site_width) * $site_width }]
 set core_height [expr { ceil($core_width / $aspect / $row_height) * $row_height }]
+set derived_width  $core_width
+set derived_height $core_height
+
+# After RTL freeze the frozen core stands, as long as the netlist still fits.
+source $::env(VOQ_FLOW_DIR)/common/frozen_outline.tcl
+lassign [voq_frozen_outline voq_partition $core_width $core_height] core_width core_height
 
 # Margins hold the pins below the rows and keep the west, east and north
 # edges clear of the neighbour's wires.
@@ -52,6 +58,7 @@ puts $report [format "cell_area_um2   %10.1f" $cell_area]
 puts $report [format "macro_area_um2  %10.1f" $macro_area]
 puts $report [format "cell_growth     %10.2f" $growth]
 puts $report [format "utilization     %10.2f" $utilization]
+puts $report [format "derived_core_um %10.3f x %.3f" $derived_width $derived_height]
 puts $report [format "core_um         %10.3f x %.3f" $core_width $core_height]
 puts $report [format "die_um          %10.3f x %.3f" $die_width $die_height]
 close $report

@@ -35,7 +35,9 @@ the platform's derating), and the repair there left setup at -19.7 ps on one
 clock-gate enable and hold at +5.0 ps. Its detailed routing was started and
 had not ended when this was written (its first iteration takes over two
 hours on 8 threads), so the top has no routed database, GDS or sign-off
-yet. The RTL is not frozen. `18c87c1` takes the ingress valid inputs and
+yet. The RTL froze at `18c87c1` (`doc/specification.rst`, section 11), and
+the floorplans keep the outlines derived from its netlists: partition die
+191.538 x 137.430 um, top die 445.770 x 423.360 um. `18c87c1` takes the ingress valid inputs and
 `lane_ready` off the clock gates' long paths, where run 12b read -46.2 ps
 and -33.0 ps with placement parasitics (`runs/torrens_voq_route.rst`,
 section 3). On run 14's tree the same session finds no ingress input at a
