@@ -135,7 +135,16 @@ $(TOP_WORK)/grt.done: $(TOP_WORK)/route.hash $(TOP_WORK)/cts.done
 	$(TOP_ORFS) do-5_1_grt
 	touch $@
 
+# Detailed routing starts only from a global route without overflow.
+TOP_GRT_LOG = $(TOP_WORK)/logs/asap7/torrens_voq/base/5_1_grt.log
+TOP_ROUTE_WITH_OVERFLOW ?= 0
+
 $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
+	test -s $(TOP_GRT_LOG)
+	if grep -q "Global routing finished with congestion" $(TOP_GRT_LOG) && [ "$(TOP_ROUTE_WITH_OVERFLOW)" != 1 ]; then \
+	  echo "top-route: the global route left overflow ($(TOP_GRT_LOG)); TOP_ROUTE_WITH_OVERFLOW=1 routes it anyway"; \
+	  exit 1; \
+	fi
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -37,6 +37,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The routing capacity of M2 to M7 (see global_route.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(VOQ_FLOW_DIR)/torrens_voq/global_route.tcl
 
+# The global route writes its database even when overflow is left, so that
+# the congestion can be read from it. The detailed route then refuses to
+# start unless asked to (top.mk, TOP_ROUTE_WITH_OVERFLOW).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # The partition's first route reached one violation at iteration 8 and held
 # it through iteration 64, which took an hour of the 2.4 hour route. What the
 # router leaves after 20 iterations is left to the ECO stage.

@@ -10,3 +10,51 @@
 # keep 0.25.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# =============================================================================
+# Partition areas
+# =============================================================================
+# The routed partition's abstract blocks only its own shapes, and run 14's
+# global route took the gaps between them: 37 of the 42 tiles still
+# overflowing after 15 extra iterations lay up to 11 um inside a partition,
+# on tiles with no capacity left. M2 to M6 are blocked over each partition
+# but the strip along its pin edge, as deep as its margin below the first
+# row (1.08 um), where only its pins lie.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set pin_strip [expr { round(1.08 * $dbu) }]
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "voq_partition" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_low  [$box xMin]
+  set y_low  [$box yMin]
+  set x_high [$box xMax]
+  set y_high [$box yMax]
+
+  # The pin edge is the one nearest the pins' shapes.
+  set pin_y {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+      set pin_y [[$iterm getBBox] yMin]
+      break
+    }
+  }
+  if { $pin_y eq "" } {
+    utl::error FLW 970 "global route: [$inst getName] has no signal pin"
+  }
+  if { $pin_y - $y_low < $y_high - $pin_y } {
+    set y_low [expr { $y_low + $pin_strip }]
+  } else {
+    set y_high [expr { $y_high - $pin_strip }]
+  }
+
+  foreach layer_name {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x_low $y_low $x_high $y_high
+  }
+  utl::info FLW 971 [format "global route: M2 to M6 blocked over %s from y %.3f to %.3f um" \
+                       [$inst getName] [expr { double($y_low) / $dbu }] [expr { double($y_high) / $dbu }]]
+}
