@@ -149,14 +149,119 @@ The run had not ended when this record was written.
 ========================
 
 Run 14's clock-tree database (``torrens_voq_place.rst``, section 16) was
-global-routed with ``make top-grt`` on 12 threads, M4 to M7 at 0.10. Pin
-access took 17 minutes (``Took 1004 seconds: pin_access``). The congestion
-reports written every 5 extra iterations listed 280 overflowing tiles at
-iteration 5 and 69 at iteration 10, against run 13's 157 and 23. The run had
-not ended when this record was written, and it ends with the working
-session, so run 14 has no global-routed database.
+global-routed with ``make top-grt`` on 12 threads, M4 to M7 at 0.10. The
+first start ended with the working session. The second was started again
+from the same database in the next session. Pin access took 16 minutes
+(``Took 982 seconds: pin_access``), and the congestion reports then counted
+the same tiles as in the first start, since the router repeats exactly at a
+fixed thread count:
 
-7 Open Items
+=========  ==================  ==========================
+Iteration  Overflowing tiles   Tiles with no capacity
+=========  ==================  ==========================
+5          280                 52
+10         69                  44
+15         42                  37
+=========  ==================  ==========================
+
+Nearly every tile left was one with no capacity at all, up to 11 um inside a
+partition near its pin edge, and close to the channel between the
+partitions of a row (x from 186 to 242 um). For example::
+
+  violation type: Horizontal congestion
+        srcs: net:net9593
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (221.1600, 306.0900) - (221.7300, 306.6600) on Layer -
+
+``net9593`` joins two repair buffers in the spine's top row (at x = 187 and
+272 um), so its route had no reason to enter partition 1 but the spine's
+congestion. The routed partition's abstract blocks only the partition's
+own shapes, so the global router saw the gaps between them as free
+capacity and took them, and the tiles around the gaps had none. Such tiles
+emptied slowly (52, 44, 37), and the flow's step stops with an error when
+any overflow is left after 30 iterations. The run was stopped at iteration
+16.
+
+The top's floorplan assumes that a partition blocks M1 to M6 over its area
+(``doc/floorplan.rst``). ``global_route.tcl`` now says so to the router:
+M2 to M6 are obstructed over each partition but the 1.08 um strip along its
+pin edge, where only its pins lie. The global route also runs with
+``-allow_congestion``, so that a run that ends with overflow still writes
+its database for reading, and ``make top-route`` refuses to start the
+detailed route from it unless ``TOP_ROUTE_WITH_OVERFLOW=1`` is given.
+
+7 Global Route of Run 14b
+=========================
+
+Run 14b is run 14's clock-tree database global-routed with the
+obstructions (``make top-grt`` at ``1996ab2``, 12 threads). The step
+reported one obstruction band for each partition::
+
+  [INFO FLW-0971] global route: M2 to M6 blocked over g_partition\[0\].u_partition from y 285.930 to 422.280 um
+  [INFO FLW-0971] global route: M2 to M6 blocked over g_partition\[2\].u_partition from y 1.080 to 137.430 um
+
+The congestion reports counted:
+
+=========  ==================  ==========================
+Iteration  Overflowing tiles   Tiles with no capacity
+=========  ==================  ==========================
+5          357                 4
+10         21                  1
+15         5                   0
+=========  ==================  ==========================
+
+At iteration 5, 351 of the 357 tiles were horizontal and 310 lay between x
+= 200 and 220 um, the spine's centre, where the head tables block M2 and
+M4 and every crossing wire passes. The five left at iteration 15 lie at
+the pin edges of the head table ``g_head_table[3]`` (x = 219.5 um). The
+overflow was gone after iteration 19, and the route took 65 minutes after
+pin access (``Took 3900 seconds: global_route``). The final congestion
+report::
+
+  M2             1965197        911091           46.36%             0 /  0 /  0
+  M3             2760135       1247318           45.19%             0 /  0 /  0
+  M4             2385900       1124767           47.14%             0 /  0 /  0
+  M5             2324576        809178           34.81%             0 /  0 /  0
+  M6             1736253        568343           32.73%             0 /  0 /  0
+  M7             2542669        205889            8.10%             0 /  0 /  0
+  Total         13714730       4866586           35.48%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 3150203 um
+
+The obstructions took 15% of M2 to M6's resources away (13,128,342
+in the first start), and the demand and
+wirelength stayed within 0.2% of run 12b's (4,867,298 and 3,143,945 um), so
+the routes that had used the partitions' gaps found room in the spine.
+
+8 Project Checks Ahead of the Routed Top
+========================================
+
+The scan shift was run on run 14's clock-tree database, written as a
+netlist by ``tests/scan/write_netlist.tcl``, together with partition run
+11's final netlist, to try the top's chains before the final netlist
+exists (``tests/scan/scan_shift.py --top torrens_voq`` with both chain
+reports). It shifted all 12 chains (8 through the partitions, 3 core chains
+of 13,054 to 13,055 flops and the ring chain of 114) without a mismatch::
+
+  SCAN PASS: 12 chains shifted for 13155 cycles
+
+The flat timing script was run on partition run 11 alone
+(``tests/hierarchy/flat_timing.sh build/flat_timing_partition
+voq_partition``, 3 threads, about one minute a mode and corner). Every mode
+and corner passed. Its figures in ``func`` are given below next to
+sign-off's.
+
+==================  ====================  ==========================
+Corner              Flat timing           ``signoff``, run 11
+==================  ====================  ==========================
+Slow, setup         +16.9 ps              +15.4 ps
+Slow, hold          +11.0 ps              \-
+Fast, hold          +8.4 ps               +8.7 ps
+==================  ====================  ==========================
+
+Neither is the final check. The scan shift on the final netlists and the
+flat timing of the whole hierarchy wait for the top's routed database.
+
+9 Open Items
 ============
 
 * Detailed routing, the ECO stage, GDS and sign-off of the top. The first

@@ -21,30 +21,27 @@ The partition is signed off: `signoff` ends with `SIGNOFF PASS` on run 11
 (27 checks). Run 10 rebuilt it from RTL on a new machine (placed at +40.5
 ps, routed without a violation), and run 11 is run 10 after the ECO stage,
 which swaps Vt on the routed database and here cleared three pins that
-sign-off read 0.1 ps over the slew limit at FF. The top is not signed off.
-Its run 14 (RTL of `18c87c1`, flow of `8126db7`, partition run 11's
-abstract) placed at -97.6 ps before any timing repair, on read-path tally
-and head-table address paths, and the repair after its clock tree left
-setup at -5.0 ps and hold at -42.9 ps. Its global route had not ended when
-this was written (`runs/torrens_voq_place.rst`). On partition run 9's abstract,
-run 13's placement read +1.1 ps, and its clock tree's repair left setup at
--37.8 ps and hold at -40.5 ps. Run 12's tree,
-on partition run 8, was global-routed without overflow once M4 to M7 were
-derated by 0.10 instead of the platform's 0.25 (2,575 overflow was left on
-the platform's derating), and the repair there left setup at -19.7 ps on one
-clock-gate enable and hold at +5.0 ps. Its detailed routing was started and
-had not ended when this was written (its first iteration takes over two
-hours on 8 threads), so the top has no routed database, GDS or sign-off
-yet. The RTL froze at `18c87c1` (`doc/specification.rst`, section 11), and
-the floorplans keep the outlines derived from its netlists: partition die
-191.538 x 137.430 um, top die 445.770 x 423.360 um. `18c87c1` takes the ingress valid inputs and
-`lane_ready` off the clock gates' long paths, where run 12b read -46.2 ps
-and -33.0 ps with placement parasitics (`runs/torrens_voq_route.rst`,
-section 3). On run 14's tree the same session finds no ingress input at a
-clock-gate enable and -8.2 ps from `lane_ready`; a routed top has not been
-measured yet. The open items with
-their figures are listed in `signoff/pending`, in the run records and in
-`doc/verification.rst`.
+sign-off read 0.1 ps over the slew limit at FF.
+
+The RTL froze at `18c87c1` (`doc/specification.rst`, section 11), and the
+floorplans keep the outlines derived from its netlists: partition die
+191.538 x 137.430 um, top die 445.770 x 423.360 um.
+
+The top is not signed off, and it has no routed database, GDS or sign-off
+run yet. Its run 14 (RTL of `18c87c1`, partition run 11's abstract) placed
+at -97.6 ps before any timing repair, on read-path tally and head-table
+address paths, and the repair after its clock tree left setup at -5.0 ps
+and hold at -42.9 ps (`runs/torrens_voq_place.rst`, section 16). Its first
+global route ran top wires through the gaps between the routed partition's
+own shapes and kept 37 tiles without capacity overflowing after 15
+iterations. With M2 to M6 blocked over the partitions (run 14b, flow of
+`1996ab2`) the global route ended without overflow after 19 iterations
+(`runs/torrens_voq_route.rst`, sections 6 and 7). The detailed route, whose first
+iteration on run 12b was on pace for over two hours, has not been run to
+its end. The scan shift through all 12 chains passes on run 14's tree
+netlist, and flat timing has been run on the partition alone (section 8 of
+the same record). The open items with their figures are listed in
+`signoff/pending`, in the run records and in `doc/verification.rst`.
 
 The table below gives the specification's targets against what was
 measured. The partition's figures come from run 11 (flow of `8126db7`, whose
@@ -60,6 +57,7 @@ run that made it.
 | Core clock, top | within 5% of the period (-53 ps) at placement | top run 14 at `8126db7`: -97.6 ps, TNS -2,753.8 ps, 71 endpoints (placed, no tree, before timing repair; run 13 at `6b9c940`: +1.1 ps); partition run 10: +40.5 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
 | Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run | `signoff`, run 11 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 11 |
+| Top routing | no violation | global route without overflow after 19 iterations; detailed route not run to its end | run 14b, `runs/torrens_voq_route.rst` |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition at peak) | partition 0.31% (2.18 mV); top not run | `signoff` ir, run 11 |
 | Power | | partition 40.2 mW at the peak workload | `signoff` power, run 11 |
 | SLVT share | at most 35% | partition 10.7% of the routed cells | `tests/metrics/cell_metrics.sh`, run 10 |
