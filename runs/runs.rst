@@ -48,6 +48,7 @@ voq_partition, run 10     3       GDS            +17.53    0        0 viol  0   
 voq_partition, run 11     3       GDS            +17.53    0        0 viol  0         0      see record
 torrens_voq, run 14       3       placed         -97.6     -2753.8  \-      \-        \-     see record
 torrens_voq, run 14       3       clock tree     -5.0      \-       -42.9   \-        \-     see record
+torrens_voq, run 14b      3       global route   -1.6      -1.6     +5.0    0         \-     see record
 ========================  ======  =============  ========  =======  ======  ========  =====  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs

@@ -573,8 +573,9 @@ Setup after the tree's repair      -37.8 ps            -5.0 ps
 Hold after the tree's repair       -40.5 ps            -42.9 ps
 =================================  ==================  ==================
 
-Run 14's global route was started with ``make top-grt`` and had not ended
-when this record was written.
+Run 14's global route is described in ``torrens_voq_route.rst``, sections
+6 and 7. With M2 to M6 blocked over the partitions (run 14b) it ended
+without overflow, and its repair left setup at -1.6 ps and hold at +5.0 ps.
 
 17 Open Items
 =============
@@ -582,6 +583,7 @@ when this record was written.
 * The top's routing, GDS and sign-off have not been run to the end; see
   ``torrens_voq_route.rst``.
 * The repair after run 14's tree left setup at -5.0 ps and hold at -42.9
-  ps, for the repair at global route and the ECO stage.
+  ps; the repair at global route (run 14b) took them to -1.6 ps and +5.0
+  ps.
 * The top's size stays on the pending list (119,820 cells at run 14
   against 48,000).

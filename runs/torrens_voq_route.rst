@@ -232,6 +232,34 @@ in the first start), and the demand and
 wirelength stayed within 0.2% of run 12b's (4,867,298 and 3,143,945 um), so
 the routes that had used the partitions' gaps found room in the spine.
 
+The repair at global route then took 1 hour 53 minutes: slew repair 19
+minutes (1,319 violations, 828 cells resized, 323 buffers), and timing
+repair 93 minutes (``Took 5586 seconds: repair_timing``). Its lines::
+
+  [INFO RSZ-0094] Found 258 endpoints with setup violations.
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 3144 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1158 hold buffers.
+
+Setup went from -28.6 ps to -1.6 ps, left on one clock-gate enable
+(``_191257_/ENA``), and hold from -39.9 ps (a queue-state scan input,
+``count[4]/SI``) to +5.0 ps, the stage's margin. No antenna violation was
+found. The whole step took 3 hours 18 minutes on 12 threads and wrote
+``5_1_grt.odb`` with 151,221 placed cells.
+
+=================================  ==================  ==================
+Item                               Run 12b             Run 14b
+=================================  ==================  ==================
+Partitions' area in global route   gaps open           M2 to M6 blocked
+Iterations to no overflow          over 15             19
+Setup after the repair             -19.7 ps            -1.6 ps
+Hold after the repair              +5.0 ps             +5.0 ps
+Hold buffers of the repair         2,966               1,158
+=================================  ==================  ==================
+
+The detailed route was started from this database with ``make top-route``
+(12 threads) and is described in section 9.
+
 8 Project Checks Ahead of the Routed Top
 ========================================
 

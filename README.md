@@ -35,8 +35,10 @@ and hold at -42.9 ps (`runs/torrens_voq_place.rst`, section 16). Its first
 global route ran top wires through the gaps between the routed partition's
 own shapes and kept 37 tiles without capacity overflowing after 15
 iterations. With M2 to M6 blocked over the partitions (run 14b, flow of
-`1996ab2`) the global route ended without overflow after 19 iterations
-(`runs/torrens_voq_route.rst`, sections 6 and 7). The detailed route, whose first
+`1996ab2`) the global route ended without overflow after 19 iterations, and its
+repair left setup at -1.6 ps on one clock-gate enable and hold at +5.0 ps,
+with global-route parasitics (`runs/torrens_voq_route.rst`, sections 6 and
+7). The detailed route, whose first
 iteration on run 12b was on pace for over two hours, has not been run to
 its end. The scan shift through all 12 chains passes on run 14's tree
 netlist, and flat timing has been run on the partition alone (section 8 of
