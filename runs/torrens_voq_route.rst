@@ -16,6 +16,9 @@ every layer from M2 to M7. Run 12b is the same database in its own folder
 (``build/torrens_voq_g1``), global-routed by the flow's ``do-5_1_grt`` step
 on 4 threads with ``flow/torrens_voq/global_route.tcl`` as
 ``PRE_GLOBAL_ROUTE_TCL``: M4 to M7 derated by 0.10, M2 and M3 by 0.25.
+Run 13 and run 14 are the global routes of those runs' clock-tree
+databases, and run 14b is run 14's database again with M2 to M6 blocked
+over the partitions (sections 5 to 7).
 
 2 Global Route with the Platform's Derating (Run 12a)
 =====================================================
@@ -289,16 +292,36 @@ Fast, hold          +8.4 ps               +8.7 ps
 Neither is the final check. The scan shift on the final netlists and the
 flat timing of the whole hierarchy wait for the top's routed database.
 
-9 Open Items
-============
+9 Detailed Route of Run 14b
+===========================
 
-* Detailed routing, the ECO stage, GDS and sign-off of the top. The first
-  detailed-routing iteration takes over two hours on 8 threads, so the
-  top's route needs to be planned across sessions or made lighter (fewer
-  iterations, more threads, or less wire in the spine).
-* Clock-gate enables driven by ingress inputs, and the tail tables' read
-  data into the allocator (section 3).
+The detailed route of run 14b was started with ``make top-route`` on 12
+threads, 20 iterations at most, from the global-routed database of section
+7. Its pin access and track assignment took 21 minutes, and the first
+iteration then reported::
+
+  Completing 10% with 6485 violations.
+      elapsed time = 00:05:55, memory = 21224.08 (MB).
+  Completing 20% with 16986 violations.
+      elapsed time = 00:12:27, memory = 22398.76 (MB).
+  Completing 30% with 21585 violations.
+      elapsed time = 00:19:53, memory = 24812.09 (MB).
+
+The violations grow as in run 12b (21,116 at 30%), but on 12 threads the
+first 30% took 20 minutes against 35 on 8. The run was still in its first
+iteration at the end of the working session, which ends it, so the top
+still has no routed database.
+
+10 Open Items
+=============
+
+* Detailed routing, the ECO stage, GDS and sign-off of the top. Run 14b's
+  global-routed database (``5_1_grt.odb``, section 7) is the start of the
+  next detailed route. Its first iteration was on pace for over an hour on
+  12 threads, and the later iterations have not been seen on the top yet,
+  so the route needs a session of its own before the ECO stage, the GDS and
+  ``signoff run``.
+* Flat timing of the hierarchy, the scan shift on the final netlists and
+  the top's IR maps wait for the routed top (section 8).
 * Runs 12 and 13 rest on partition runs 8 and 9, whose folders were lost
-  with their machine. Run 14 rests on partition run 11 and reached its
-  global route (section 6); its clock-tree database is the start of the
-  next global route.
+  with their machine. Run 14 rests on partition run 11.

@@ -38,9 +38,9 @@ iterations. With M2 to M6 blocked over the partitions (run 14b, flow of
 `1996ab2`) the global route ended without overflow after 19 iterations, and its
 repair left setup at -1.6 ps on one clock-gate enable and hold at +5.0 ps,
 with global-route parasitics (`runs/torrens_voq_route.rst`, sections 6 and
-7). The detailed route, whose first
-iteration on run 12b was on pace for over two hours, has not been run to
-its end. The scan shift through all 12 chains passes on run 14's tree
+7). Its detailed route reached 30% of its first
+iteration in 20 minutes on 12 threads and had not ended when this was
+written (section 9 of the same record). The scan shift through all 12 chains passes on run 14's tree
 netlist, and flat timing has been run on the partition alone (section 8 of
 the same record). The open items with their figures are listed in
 `signoff/pending`, in the run records and in `doc/verification.rst`.
@@ -72,7 +72,7 @@ run that made it.
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 11 |
 | Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20) at `18c87c1`; partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 11 |
 | No unknown control output after reset | four-state simulation | passes, 968 cycles checked | `make fourstate` |
-| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops, shift passes on the final netlist (1,827 cycles) | `tests/scan/scan_shift.py`, run 10 |
+| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops, shift passes on the final netlist (1,827 cycles); top 12 chains (3 core chains of 13,054 to 13,055 flops), shift passes on run 14's tree netlist, not yet on a final one | `tests/scan/scan_shift.py`, runs 10 and 14 |
 
 ## Using the repository
 
