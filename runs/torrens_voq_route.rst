@@ -306,9 +306,13 @@ iteration then reported::
       elapsed time = 00:12:27, memory = 22398.76 (MB).
   Completing 30% with 21585 violations.
       elapsed time = 00:19:53, memory = 24812.09 (MB).
+  Completing 40% with 27676 violations.
+      elapsed time = 00:35:40, memory = 25646.43 (MB).
+  Completing 50% with 36686 violations.
+      elapsed time = 00:45:19, memory = 25441.14 (MB).
 
-The violations grow as in run 12b (21,116 at 30%), but on 12 threads the
-first 30% took 20 minutes against 35 on 8. The run was still in its first
+The violations grow as in run 12b (26,729 at 40%), but on 12 threads the
+first 40% took 36 minutes against 53 on 8. The run was still in its first
 iteration at the end of the working session, which ends it, so the top
 still has no routed database.
 
@@ -317,8 +321,8 @@ still has no routed database.
 
 * Detailed routing, the ECO stage, GDS and sign-off of the top. Run 14b's
   global-routed database (``5_1_grt.odb``, section 7) is the start of the
-  next detailed route. Its first iteration was on pace for over an hour on
-  12 threads, and the later iterations have not been seen on the top yet,
+  next detailed route. Its first iteration was on pace for about 1.5 hours
+  on 12 threads, and the later iterations have not been seen on the top yet,
   so the route needs a session of its own before the ECO stage, the GDS and
   ``signoff run``.
 * Flat timing of the hierarchy, the scan shift on the final netlists and

@@ -38,8 +38,8 @@ iterations. With M2 to M6 blocked over the partitions (run 14b, flow of
 `1996ab2`) the global route ended without overflow after 19 iterations, and its
 repair left setup at -1.6 ps on one clock-gate enable and hold at +5.0 ps,
 with global-route parasitics (`runs/torrens_voq_route.rst`, sections 6 and
-7). Its detailed route reached 30% of its first
-iteration in 20 minutes on 12 threads and had not ended when this was
+7). Its detailed route reached 50% of its first
+iteration in 45 minutes on 12 threads and had not ended when this was
 written (section 9 of the same record). The scan shift through all 12 chains passes on run 14's tree
 netlist, and flat timing has been run on the partition alone (section 8 of
 the same record). The open items with their figures are listed in
