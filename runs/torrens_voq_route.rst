@@ -154,7 +154,15 @@ The run had not ended when this record was written.
 Run 14's clock-tree database (``torrens_voq_place.rst``, section 16) was
 global-routed with ``make top-grt`` on 12 threads, M4 to M7 at 0.10. The
 first start ended with the working session. The second was started again
-from the same database in the next session. Pin access took 16 minutes
+from the same database in the next session. The restart first ran the
+synthesis again, because the stage hashes had been rewritten, and deleted
+its outputs before it was stopped. The top was then synthesized on one
+Yosys thread in a folder of its own, twice, with the same netlist both times
+(md5 ``4a5c2455``). Its cell statistics equal run 14's line for line, and
+its netlist after the scan swap (``2_1_floorplan.odb`` written as Verilog)
+is byte for byte run 14's, so the synthesis outputs were copied back and the
+stamps of synthesis to the tree renewed by hand. The second start's pin
+access took 16 minutes
 (``Took 982 seconds: pin_access``), and the congestion reports then counted
 the same tiles as in the first start, since the router repeats exactly at a
 fixed thread count:
