@@ -512,7 +512,7 @@ above the flow's.
 Run 11 is also the partition of the RTL freeze. The freeze (``681245c``)
 wrote the core that run 10's floorplan derived, 189.378 x 135.270 um, into
 ``config.mk`` as the frozen core. The same floorplan on run 10's netlist then
-kept that core at 100.0% of the derived area, so its outputs are run 10's,
+kept that core at 100.0% of the derived area, so its outline is run 10's,
 and the stage stamps of run 11 were renewed by hand for the changed
 ``config.mk`` and floorplan script rather than rebuilt.
 
