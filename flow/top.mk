@@ -84,8 +84,20 @@ TOP_PLACE_INPUTS     = flow/torrens_voq/config.mk flow/torrens_voq/global_place.
 TOP_CTS_INPUTS       = flow/torrens_voq/config.mk flow/torrens_voq/backend.mk flow/common/cts_prepare.tcl \
                        flow/common/cts_finish.tcl $(sort $(wildcard constraints/torrens_voq/*.sdc))
 TOP_ROUTE_INPUTS     = flow/torrens_voq/config.mk flow/torrens_voq/backend.mk flow/torrens_voq/global_route.tcl
-TOP_ECO_INPUTS       = flow/torrens_voq/eco.mk flow/common/eco_extract.tcl flow/common/eco.tcl
+TOP_ECO_INPUTS       = flow/torrens_voq/eco.mk flow/common/eco_extract.tcl flow/common/eco.tcl \
+                       $(TOP_ECO_SLOW_LIB) $(TOP_ECO_FAST_LIB)
 TOP_FINISH_INPUTS    = flow/torrens_voq/config.mk flow/torrens_voq/backend.mk flow/torrens_voq/final_rc.tcl
+
+# The ECO and the final report time the routed top against the partition's
+# views in TOP_ECO_VIEWS. A run built on older views of the same partition
+# layout (TOP_VIEWS=kept) is judged against corrected ones this way, since
+# the views are inputs of its floorplan and would start it again.
+TOP_ECO_VIEWS   ?= $(PARTITION_ABSTRACT)
+TOP_ECO_SLOW_LIB = $(TOP_ECO_VIEWS)/voq_partition_slow.lib
+TOP_ECO_FAST_LIB = $(TOP_ECO_VIEWS)/voq_partition_fast.lib
+TOP_ECO_ORFS     = $(TOP_ORFS) \
+                   PARTITION_SLOW_LIB=$(abspath $(TOP_ECO_SLOW_LIB)) \
+                   PARTITION_FAST_LIB=$(abspath $(TOP_ECO_FAST_LIB))
 
 # TOP_VIEWS=kept takes the partition's views as they stand in
 # PARTITION_ABSTRACT, without writing them again, so that a run can go on
@@ -173,12 +185,12 @@ endif
 include flow/torrens_voq/eco.mk
 
 $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.hash $(TOP_WORK)/route.done
-	$(call eco_stage,$(TOP_ORFS),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SETUP_MARGIN))
+	$(call eco_stage,$(TOP_ECO_ORFS),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SETUP_MARGIN))
 
 # The partitions' GDS is merged into the top's.
 $(TOP_WORK)/finish.done: $(TOP_WORK)/finish.hash $(TOP_WORK)/eco.done $(PARTITION_WORK)/finish.done
-	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_ECO_ORFS) do-finish
+	$(TOP_ECO_ORFS) do-gds
 	touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish top-picture
