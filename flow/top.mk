@@ -159,7 +159,8 @@ TOP_ROUTE_WITH_OVERFLOW ?= 0
 
 # The router writes its database after every iteration to $(TOP_SNAPSHOTS)
 # (route_snapshots.tcl). TOP_ROUTE_FROM names one of those files, and the
-# route then goes on from it rather than from the global route.
+# route then goes on from it rather than from the global route, one
+# iteration at a time (route_resume.tcl), without snapshots of its own.
 TOP_SNAPSHOTS  = $(TOP_WORK)/snapshots
 TOP_ROUTE_FROM ?=
 
@@ -175,8 +176,7 @@ ifeq ($(TOP_ROUTE_FROM),)
 else
 	test -s $(TOP_SNAPSHOTS)/$(TOP_ROUTE_FROM)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/torrens_voq/route_resume.tcl) RUN_LOG_NAME_STEM=5_2_route_resume \
-	  VOQ_ROUTE_FROM=$(abspath $(TOP_SNAPSHOTS)/$(TOP_ROUTE_FROM)) \
-	  VOQ_ROUTE_SNAPSHOTS=$(abspath $(TOP_SNAPSHOTS))/from_$(basename $(TOP_ROUTE_FROM))
+	  VOQ_ROUTE_FROM=$(abspath $(TOP_SNAPSHOTS)/$(TOP_ROUTE_FROM))
 endif
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

@@ -1,10 +1,6 @@
 # -----------------------------------------------------------------------------
 # route_resume.tcl : top detailed route from a router snapshot
 # -----------------------------------------------------------------------------
-# The snapshot is read in place of the global-routed database. Its wires are
-# kept, so the router's first three iterations only route what has no wire and
-# find the violations, and the later ones repair them as in a route that was
-# not cut. The result therefore differs from an unbroken route.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(VOQ_ROUTE_FROM)
@@ -12,14 +8,61 @@ log_cmd read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Snapshots of this run go to a folder of their own
-source $::env(VOQ_FLOW_DIR)/torrens_voq/route_snapshots.tcl
-
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+# =============================================================================
+# Router set-up
+# =============================================================================
+# The router is run one iteration at a time. Left to its own schedule on a
+# routed database it runs its first three iterations incrementally, and those
+# route only nets without wires: on the top each is a pass over the whole die
+# (over two hours) that leaves every violation in place. Only the first is
+# kept, since it finds the violations, and the repair iterations follow it.
+log_cmd detailed_route -single_step_dr \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1
 
+# =============================================================================
+# Iterations
+# =============================================================================
+# The router's own schedule from its fourth iteration on, with its route
+# shape cost of 8 and marker cost of 32. Columns: worker size in gcells,
+# offset, maze iterations, DRC, marker and fixed shape costs, marker decay,
+# rip-up mode (0 violations only, 1 all, 2 near violations, 3 incremental)
+# and whether the guides are followed.
+set passes {
+  {7  0 3  8   0   8 0.95 3 1}
+  {7  0 8  8  32  16 0.95 0 0}
+  {7 -1 8  8  32  16 0.95 0 0}
+  {7 -2 8  8  32  16 0.95 0 0}
+  {7 -3 8  8  32  16 0.95 0 0}
+  {7 -4 8  8  32  16 0.95 0 0}
+  {7 -5 8  8  32  16 0.95 0 0}
+  {7 -6 8  8  32  16 0.95 0 0}
+  {7  0 8 16  32  24 0.95 0 0}
+  {7 -1 8 16  32  24 0.95 0 0}
+  {7 -2 8 16  32  24 0.95 0 0}
+  {7 -3 8 16  32  24 0.95 0 0}
+  {7 -4 8 16  32  24 0.95 0 0}
+  {7 -5 8 16  32  32 0.95 0 0}
+  {7 -6 8 16  32  32 0.95 0 0}
+  {7 -3 8  8  32  32 0.95 1 0}
+  {7  0 8 32  32  32 0.95 0 0}
+  {7 -1 8 32  32  32 0.95 0 0}
+}
+set last_pass [expr { min([llength $passes], $::env(DETAILED_ROUTE_END_ITERATION) - 2) }]
+for { set pass 0 } { $pass < $last_pass } { incr pass } {
+  drt::detailed_route_step_drt {*}[lindex $passes $pass]
+  set violations [drt::detailed_route_num_drvs]
+  utl::info FLW 970 "route_resume: pass $pass left $violations violations"
+  if { $violations == 0 } {
+    break
+  }
+}
+drt::step_end
+
+# =============================================================================
+# Checks and result
+# =============================================================================
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if { ![design_is_routed] } {
   error "Design has unrouted nets."
