@@ -432,7 +432,59 @@ goes on with the views it was built with (``TOP_VIEWS=kept``), its sign-off
 reads the corrected ones, and the boundary's hold misses are left to an ECO
 on the routed database that reads them too.
 
-12 Open Items
+12 Resumed Detailed Route (Run 14d)
+===================================
+
+Run 14d went on from run 14c's snapshot after its second iteration
+(``drt_iter1.odb``, 16,363 violations) with ``make top-route TOP_VIEWS=kept
+TOP_ROUTE_FROM=drt_iter1.odb`` on 12 threads. Pin access and track
+assignment took about 20 minutes. The router's first iteration on the read
+database, which it runs in its incremental mode, then took 2 hours 35
+minutes (28 hours 39 minutes of CPU, peak memory 34.5 GB) and ended at
+17,899 violations, of which 3,102 were M2 spacing, 2,788 M2 end-of-line
+keep-out and 1,566 M1 spacing. Its second iteration, also incremental, was
+at 50% after 1 hour 12 minutes with the count unchanged, and was stopped.
+
+The cause is the router's schedule. On a database that already has wires,
+its first three iterations route only the nets that have none, so they
+cannot repair a violation, and at the top each of them is a pass over the
+whole die. The platform's gcd showed the same when resumed from its first
+snapshot (49, 49 and 49 violations, then 0).
+
+``616dc21`` therefore steps the router one iteration at a time
+(``detailed_route -single_step_dr``) in ``route_resume.tcl``: one
+incremental pass, which finds the violations, then the router's own repair
+schedule from its fourth iteration on, until no violation is left or the
+iteration limit is reached. On gcd's snapshot the first pass found 49
+violations and the second left none. Snapshots are not written in this
+mode.
+
+The following table compares the two ways of going on from a snapshot.
+
+=================================  ====================  ====================
+Violations after each pass         Stock resume          Stepped resume
+=================================  ====================  ====================
+gcd, from ``drt_iter0.odb``        49, 49, 49, 0         49, 0
+Top, from ``drt_iter1.odb``        17,899, then stopped  not run
+=================================  ====================  ====================
+
+A probe timed the global-routed top of run 14b against the corrected
+partition views (``abstract_final_r11b``) with the global route's
+parasitics. It read hold -5.3 ps at FF in ``func`` (4 endpoints, from the
+write queues into partition input registers) and setup -80.8 ps at SS (10
+endpoints, the scan outputs behind a 1,425 ps slew on the top wire). No
+clock buffer of the top drives the partitions' clock pins alone, so the
+partitions cannot be clocked earlier by a Vt swap, and both misses need
+buffers. They were not fixed on run 14.
+
+Run 14's build folder, with its snapshots, was lost with its machine
+before the stepped resume could run at the top. The top is built again
+from synthesis as run 15 (``torrens_voq_place.rst``), on the corrected
+partition views from the start, and with a slew limit of 320 ps on its
+output ports, so that the flow's repair buffers the long wires to the scan
+outputs.
+
+13 Open Items
 =============
 
 * Detailed routing of the top. Run 14c's router was still in its second

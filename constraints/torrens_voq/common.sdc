@@ -21,6 +21,11 @@ set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk tck}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The libraries limit slew at cell pins only. A port at the end of a long wire
+# gets the same limit, so that repair buffers the wire rather than leaving
+# over a nanosecond of slew at the pin (scan_out[3], run 14 at global route).
+set_max_transition 320 [all_outputs]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
