@@ -50,6 +50,9 @@ torrens_voq, run 14       3       placed         -97.6     -2753.8  \-      \-  
 torrens_voq, run 14       3       clock tree     -5.0      \-       -42.9   \-        \-      see record
 torrens_voq, run 14b      3       global route   -1.6      -1.6     +5.0    0         \-      see record
 torrens_voq, run 14c      3       detailed rt.   \-        \-       \-      0         84,534  see record
+voq_partition, run 12     3       GDS            +15.62    0        0 viol  0         0       see record
+torrens_voq, run 15       3       placed         -127.2    -4446.5  \-      \-        \-      see record
+torrens_voq, run 15       3       clock tree     -1.0      \-       -45.3   \-        \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -81,4 +84,9 @@ rebuilt the partition from RTL on a new machine, and run 11 is run 10 with
 the ECO's slew swaps (``voq_partition_route.rst``, sections 11 and 12).
 Run 14c is the detailed route of run 14b's global route, restarted, and its
 DRC column is the router's count after its first iteration, where it was
-when this was written (``torrens_voq_route.rst``, section 10).
+when this was written (``torrens_voq_route.rst``, section 10). Run 14d went on
+from its snapshot after the second iteration and was stopped (section 12 of
+the same record). Partition run 12 rebuilt the partition from RTL on a new
+machine, after run 11's and run 14's folders were lost with the old one, and
+top run 15 is the top rebuilt on run 12's views (``torrens_voq_place.rst``,
+section 17).

@@ -577,7 +577,56 @@ Run 14's global route is described in ``torrens_voq_route.rst``, sections
 6 and 7. With M2 to M6 blocked over the partitions (run 14b) it ended
 without overflow, and its repair left setup at -1.6 ps and hold at +5.0 ps.
 
-17 Open Items
+17 Run 15
+=========
+
+Run 14's build folder was lost with its machine, so the top was built
+again from synthesis as run 15, with ``make top-grt`` on 12 threads, on the
+flow of ``82793fe`` and the three views of partition run 12
+(``voq_partition_route.rst``, section 13), which carry the partition's
+extracted parasitics. ``82793fe`` also limits the slew at the top's output
+ports to 320 ps (``torrens_voq_route.rst``, section 12). Synthesis gave run
+14's netlist again (119,820 cells, md5 ``4a5c2455``), and the stitcher cut
+the same chains (13,054, 13,055 and 13,054 flops on ``clk``, 114 on
+``ring_clk``) and buffered 1,242 hops. Synthesis to the tree took 34
+minutes (synthesis 4, floorplan 2, placement 17, tree and repair 11).
+
+``make top-placed-timing`` on the placed database read::
+
+  worst slack max -127.2
+  tns max -4446.5
+  failing endpoints 80
+
+The failing endpoints are again the queue state's tally registers behind
+``queue_track`` (from -127.2 ps). The placement misses the -53 ps target
+as run 14 did, by more, and the paths are left to the repair after the
+tree. The repair's lines::
+
+  [INFO RSZ-0094] Found 517 endpoints with setup violations.
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 14722 endpoints with hold violations.
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 1234 hold buffers.
+  worst slack max -1.0
+  worst slack min -45.3
+
+The following table compares the two runs.
+
+=================================  ==================  ==================
+Item                               Run 14              Run 15
+=================================  ==================  ==================
+Partition views                    run 11, no wires    run 12, extracted
+Placed worst setup slack           -97.6 ps            -127.2 ps
+Placed TNS                         -2,753.8 ps         -4,446.5 ps
+Hold endpoints after the tree      12,968              14,722
+Hold buffers of the tree           6,863               1,234
+Setup after the tree's repair      -5.0 ps             -1.0 ps
+Hold after the tree's repair       -42.9 ps            -45.3 ps
+=================================  ==================  ==================
+
+Run 15's global route is described in ``torrens_voq_route.rst``.
+
+18 Open Items
 =============
 
 * The top's routing, GDS and sign-off have not been run to the end; see

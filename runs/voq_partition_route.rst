@@ -516,8 +516,75 @@ kept that core at 100.0% of the derived area, so its outline is run 10's,
 and the stage stamps of run 11 were renewed by hand for the changed
 ``config.mk`` and floorplan script rather than rebuilt.
 
-13 Open Items
-=============
+13 Run 12: Rebuilt on a New Machine
+===================================
+
+The build folders of run 11 and of the top's run 14 were lost with their
+machine, so run 12 rebuilt the partition from RTL with ``make
+partition-abstract`` on the flow of ``616dc21`` (8 threads), which runs the
+whole flow, the ECO stage and the three one-corner views. Synthesis gave
+the 19,631-cell netlist (md5 ``fe9a6417``) that the clean-clone CI run had
+given before (section 14), not run 11's, and the frozen outline held it.
+The new machine ran the whole flow in 49 minutes.
+
+The stages are given in the following table.
+
+=====================  ==========  ============================================
+Stage                  Time        Result
+=====================  ==========  ============================================
+Synthesis              1 min       19,631 cells
+Floorplan and grid     2 min       core 189.378 x 135.270 um (frozen)
+Placement              5 min       2 chains of 1,727 and 1,726 flops, WNS
+                                   +31.4 ps, 54.2% utilization
+Clock tree and repair  2.5 min     3,052 hold buffers, WNS +21.7 ps, hold
+                                   +15.9 ps
+Global route           4 min       no overflow, 285 more hold buffers
+Detailed route         31 min      13,436, 3,320, 3,071, 157, 17, 1, 1, then 0
+ECO                    1 min       11 setup, 2 hold and 2 slew swaps
+Final report and GDS   2.5 min     WNS +15.62 ps, TNS 0
+=====================  ==========  ============================================
+
+The ECO's log gives::
+
+  [INFO FLW-0960] eco before slow  setup WNS    -0.03  hold WNS    22.85
+  [INFO FLW-0960] eco before fast  setup WNS   128.62  hold WNS     7.31
+  [INFO FLW-0963] eco: 11 swaps for setup, 2 for hold
+  [INFO FLW-0964] eco: 2 swaps for slew, 0 pins left over 304 ps
+  [INFO FLW-0960] eco after  slow  setup WNS    15.62  hold WNS    22.85
+  [INFO FLW-0960] eco after  fast  setup WNS   134.01  hold WNS     9.76
+
+``scan_shift.py`` shifted both chains of the final netlist (``SCAN PASS: 2
+chains shifted for 1827 cycles``), and ``cell_metrics.sh`` read 54.2%
+utilization and 24.0% SLVT cells placed, 55.6% and 20.9% routed.
+``signoff run signoff/voq_partition.toml -j 3 --record`` took 29 minutes
+and rewrote ``runs/signoff.csv``::
+
+  SIGNOFF PASS voq_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures against run 11 are given in the following table.
+
+==================================  ====================  ====================
+Item                                Run 11                Run 12
+==================================  ====================  ====================
+Setup slack, SS, func and bist      +15.4 ps              +14.3 ps
+Hold slack, FF, every mode          +8.7 ps               +8.2 ps
+Routing violations                  0                     0
+Static drop                         0.31% (2.18 mV)       0.25% (1.74 mV)
+Power at the peak workload          40.2 mW               40.5 mW
+Clock skew                          44 ps                 39 ps
+Clock arrival at SS                 231 ps                232 ps
+Routed utilization                  55.7%                 55.6%
+SLVT share of the routed cells      10.7%                 20.9%
+Mutants, all and control            29/30, 18/20          29/30, 18/20
+Chains                              1,727 and 1,726       1,727 and 1,726
+==================================  ====================  ====================
+
+The survivors are again mutants 23, 101 and 106. Run 12's three views
+(``build/voq_partition/abstract_final``) are written with the extracted
+parasitics, and the top's run 15 is built on them.
+
+14 Open Items
+==============
 
 * Run 8's chains (1,789 and 1,664 flops) broke the project's own balance
   target of 1%, because the chains were cut between whole runs of a clock

@@ -8,20 +8,21 @@ two-iteration request-grant matching picks conflict-free bank reads for four
 departure lanes every cycle. The implementation is ASAP7 with
 OpenROAD-flow-scripts.
 
-![Routed partition voq_partition, run 11](runs/voq_partition_route.png)
+![Routed partition voq_partition, run 12](runs/voq_partition_route.png)
 
-The picture shows the signal wiring (M2 to M6) of the routed partition, run 11
+The picture shows the signal wiring (M2 to M6) of the routed partition, run 12
 of `runs/voq_partition_route.rst`: nine SRAMs in one row along the far edge
 with their pin channels, the logic band below them, and every pin on the
 south edge, which faces the top's spine.
 
 ## Status
 
-The partition is signed off: `signoff` ends with `SIGNOFF PASS` on run 11
-(27 checks). Run 10 rebuilt it from RTL on a new machine (placed at +40.5
-ps, routed without a violation), and run 11 is run 10 after the ECO stage,
-which swaps Vt on the routed database and here cleared three pins that
-sign-off read 0.1 ps over the slew limit at FF.
+The partition is signed off: `signoff` ends with `SIGNOFF PASS` on run 12
+(27 checks). Run 12 rebuilt it from RTL on a new machine with the flow of
+`616dc21` in 49 minutes (placed at +31.4 ps, routed without a violation),
+and its ECO stage, which swaps Vt on the routed database, took setup from
+-0.03 ps to +15.6 ps. Runs 10 and 11 had passed the same way on the machine
+before.
 
 The RTL froze at `18c87c1` (`doc/specification.rst`, section 11), and the
 floorplans keep the outlines derived from its netlists: partition die
@@ -54,8 +55,8 @@ The open items with their figures are listed in `signoff/pending`, in the
 run records and in `doc/verification.rst`.
 
 The table below gives the specification's targets against what was
-measured. The partition's figures come from run 11 (flow of `8126db7`, whose
-partition RTL is that of every later commit). The testbench and coverage
+measured. The partition's figures come from run 12 (flow of `616dc21`, whose
+partition RTL and flow are those of every later commit). The testbench and coverage
 figures of the top come from the RTL of `18c87c1` with the testbench of
 `6ab602f`, as do its mutant figures.
 The top's detailed-route and flat-trial figures come from the flow of
@@ -65,24 +66,24 @@ from the commits named here, and each names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.067 ns at SS | setup +15.4 ps at SS, hold +8.7 ps at FF, in func, bist and shift | `signoff`, run 11 |
-| Core clock, top | within 5% of the period (-53 ps) at placement | top run 14 at `8126db7`: -97.6 ps, TNS -2,753.8 ps, 71 endpoints (placed, no tree, before timing repair; run 13 at `6b9c940`: +1.1 ps); partition run 10: +40.5 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
-| Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run | `signoff`, run 11 |
-| Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 11 |
+| Core clock, partition | 1.067 ns at SS | setup +14.3 ps at SS, hold +8.2 ps at FF, in func, bist and shift | `signoff`, run 12 |
+| Core clock, top | within 5% of the period (-53 ps) at placement | top run 14 at `8126db7`: -97.6 ps, TNS -2,753.8 ps, 71 endpoints (placed, no tree, before timing repair; run 13 at `6b9c940`: +1.1 ps); partition run 12: +31.4 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
+| Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run | `signoff`, run 12 |
+| Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 12 |
 | Top routing | no violation | global route without overflow after 19 iterations (run 14b); 84,534 violations after the detailed route's first iteration, not run to its end (run 14c) | `runs/torrens_voq_route.rst` |
-| Static IR drop | 3% at 1.25 x peak (0.4% for the partition at peak) | partition 0.31% (2.18 mV); top not run | `signoff` ir, run 11 |
-| Power | | partition 40.2 mW at the peak workload | `signoff` power, run 11 |
-| SLVT share | at most 35% | partition 10.7% of the routed cells | `tests/metrics/cell_metrics.sh`, run 10 |
-| Partition utilization | 54% | 54.2% placed, 55.7% routed | `tests/metrics/cell_metrics.sh`, run 10 |
+| Static IR drop | 3% at 1.25 x peak (0.4% for the partition at peak) | partition 0.25% (1.74 mV); top not run | `signoff` ir, run 12 |
+| Power | | partition 40.5 mW at the peak workload | `signoff` power, run 12 |
+| SLVT share | at most 35% | partition 20.9% of the routed cells | `tests/metrics/cell_metrics.sh`, run 12 |
+| Partition utilization | 54% | 54.2% placed, 55.6% routed | `tests/metrics/cell_metrics.sh`, run 12 |
 | Throughput, uniform destinations | at least 0.90 at 12 banks | 0.9641 cells per port per cycle delivered, 0.9686 accepted (testbench on RTL) | `test=workload,seed=1` |
 | Per-queue ceiling | one cell every 8 cycles | 0.1250 cells per cycle | `test=hot_queue,seed=4` |
 | Cells | about 120,000 | 193,992 at first synthesis (top 115,504, partition 19,622); top 119,820 and partition 19,652 at `8126db7` | `doc/specification.rst`, section 9; runs 14 and 10 |
 | SRAMs | 56 at 4 banks | 44 at 3 banks | |
 | Testbench | every run passes | 12 of 12 runs pass | `signoff run ... --only bench` |
-| Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 11 |
-| Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20) at `18c87c1`; partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 11 |
+| Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 12 |
+| Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20) at `18c87c1`; partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 12 |
 | No unknown control output after reset | four-state simulation | passes, 968 cycles checked | `make fourstate` |
-| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops, shift passes on the final netlist (1,827 cycles); top 12 chains (3 core chains of 13,054 to 13,055 flops), shift passes on run 14's tree netlist, not yet on a final one | `tests/scan/scan_shift.py`, runs 10 and 14 |
+| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops, shift passes on the final netlist (1,827 cycles); top 12 chains (3 core chains of 13,054 to 13,055 flops), shift passes on run 14's tree netlist, not yet on a final one | `tests/scan/scan_shift.py`, runs 12 and 14 |
 
 ## Using the repository
 
