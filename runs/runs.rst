@@ -53,6 +53,7 @@ torrens_voq, run 14c      3       detailed rt.   \-        \-       \-      0   
 voq_partition, run 12     3       GDS            +15.62    0        0 viol  0         0       see record
 torrens_voq, run 15       3       placed         -127.2    -4446.5  \-      \-        \-      see record
 torrens_voq, run 15       3       clock tree     -1.0      \-       -45.3   \-        \-      see record
+torrens_voq, run 15       3       global route   -42.3     -110.3   +5.0    0         \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs

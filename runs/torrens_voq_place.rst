@@ -624,15 +624,17 @@ Setup after the tree's repair      -5.0 ps             -1.0 ps
 Hold after the tree's repair       -42.9 ps            -45.3 ps
 =================================  ==================  ==================
 
-Run 15's global route is described in ``torrens_voq_route.rst``.
+Run 15's global route is described in ``torrens_voq_route.rst``, section
+13.
 
 18 Open Items
 =============
 
 * The top's routing, GDS and sign-off have not been run to the end; see
   ``torrens_voq_route.rst``.
-* The repair after run 14's tree left setup at -5.0 ps and hold at -42.9
-  ps; the repair at global route (run 14b) took them to -1.6 ps and +5.0
-  ps.
-* The top's size stays on the pending list (119,820 cells at run 14
-  against 48,000).
+* The repair after run 15's tree left setup at -1.0 ps and hold at -45.3
+  ps; the repair at global route took them to -42.3 ps and +5.0 ps, with
+  the tail tables clocked 160 ps after their capturing registers
+  (``torrens_voq_route.rst``, section 13).
+* The top's size stays on the pending list (119,820 cells at runs 14
+  and 15 against 48,000).

@@ -484,20 +484,83 @@ partition views from the start, and with a slew limit of 320 ps on its
 output ports, so that the flow's repair buffers the long wires to the scan
 outputs.
 
-13 Open Items
+13 Global Route of Run 15
+=========================
+
+Run 15's tree (``torrens_voq_place.rst``, section 17) was global-routed in
+the same ``make top-grt`` on 12 threads, M2 to M6 blocked over the
+partitions as in run 14b. Pin access took 6 minutes (``Took 376 seconds:
+pin_access``) and the route 27 minutes, against 16 and 65 on the old
+machine. The congestion reports counted:
+
+=========  ==================  ==========================
+Iteration  Overflowing tiles   Tiles with no capacity
+=========  ==================  ==========================
+5          342                 5
+10         25                  1
+15         3                   1
+=========  ==================  ==========================
+
+The overflow was gone after the 17th extra iteration. The final report::
+
+  M2             1965017        912517           46.44%             0 /  0 /  0
+  M4             2387168       1128802           47.29%             0 /  0 /  0
+  M6             1737559        561593           32.32%             0 /  0 /  0
+  M7             2592637        201744            7.78%             0 /  0 /  0
+  Total         13769470       4875111           35.41%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 3157475 um
+
+The repair then found 802 slew violations (619 cells resized, 305
+buffers), took setup from -156.4 ps (194 endpoints) to -42.3 ps (6
+endpoints, TNS -110.3 ps, the worst at ``g_head_table[0]``), and inserted 2,451 hold
+buffers, which took hold from -96.7 ps to +5.0 ps, the stage's margin. The
+timing repair took 99 minutes (``Took 5964 seconds: repair_timing``) and
+the whole step 2 hours 23 minutes.
+
+The same database timed at SS in the session of ``placed_timing.tcl``
+(propagated clocks, placement parasitics) read -59.1 ps, TNS -2,172.6 ps
+and 91 failing endpoints. No scan output is among them. The worst paths
+start at the tail tables' read data and end at the allocator's
+``init_slot`` and the write queues' ``entry_next`` registers::
+
+  813.0  813.0   clock network delay (propagated)
+   ... u_write_path.g_port[1].u_tail_table.u_table.u_macro/rclk (fakeregfile_64x64)
+  653.2 1720.2   clock network delay (propagated)
+   ... init_slot[19]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  -59.1   slack (VIOLATED)
+
+The tail table is clocked 160 ps after the register that captures its
+data. ``cts_finish.tcl`` hung the four tail tables' clock pins on one clock
+net at level 17 of 20, 107 to 133 um from the net's driver
+(``FLW-0953``), so their clock wire alone is a long one. The fix is a tap
+near each tail table at an arrival no later than the registers' mean,
+which changes the tree, and so reruns the tree and global route. It was
+not made in run 15, whose detailed route was started as it stands.
+
+=================================  ==================  ==================
+Item                               Run 14b             Run 15
+=================================  ==================  ==================
+Partition views                    run 11, no wires    run 12, extracted
+Iterations to no overflow          19                  17
+Setup before the repair            -28.6 ps            -156.4 ps
+Setup after the repair             -1.6 ps             -42.3 ps
+Hold after the repair              +5.0 ps             +5.0 ps
+Hold buffers of the repair         1,158               2,451
+Whole step                         3 h 18 min          2 h 23 min
+=================================  ==================  ==================
+
+14 Open Items
 =============
 
-* Detailed routing of the top. Run 14c's router was still in its second
-  iteration when this was written. Its snapshots are in
-  ``build/torrens_voq/snapshots``, and ``make top-route TOP_VIEWS=kept
-  TOP_ROUTE_FROM=drt_iterN.odb`` goes on from the last one.
-* The ECO stage, GDS and ``signoff run`` of the top, with the corrected
-  partition views (``-D partition_views=build/voq_partition/abstract_final_r11b``),
-  then flat timing of the final netlists. The flat trial of section 11
-  calls for hold buffers on the top's inputs to the partitions and a buffer
-  near ``scan_out[2]`` and ``scan_out[3]``.
-* The scan shift on the final netlists and the top's IR maps wait for the
-  routed top (section 8).
-* Runs 12 and 13 rest on partition runs 8 and 9, whose folders were lost
-  with their machine. Run 14 rests on partition run 11 and its views without
-  parasitics.
+* Detailed routing of the top. Run 15's detailed route was started from
+  its global route with ``make top-route TOP_THREADS=14``, writing a
+  snapshot after each iteration (section 10); its state when this was
+  written is given in ``runs.rst``. A later session goes on from the last
+  snapshot with ``TOP_ROUTE_FROM``, if the build folder is still there.
+* The tail tables' clock taps (section 13), which leave setup at -42.3 ps
+  at global route. Fixing them reruns the tree and the global route.
+* The ECO stage, GDS and ``signoff run`` of the top, then flat timing of
+  the final netlists, the scan shift on them and the top's IR maps.
+* Runs 12 and 13 rest on partition runs 8 and 9, and run 14 on partition
+  run 11, whose folders were lost with their machines. Run 15 rests on
+  partition run 12.

@@ -29,28 +29,29 @@ floorplans keep the outlines derived from its netlists: partition die
 191.538 x 137.430 um, top die 445.770 x 423.360 um.
 
 The top is not signed off, and it has no routed database, GDS or sign-off
-run yet. Its run 14 (RTL of `18c87c1`, partition run 11's abstract) placed
-at -97.6 ps before any timing repair, on read-path tally and head-table
-address paths, and the repair after its clock tree left setup at -5.0 ps
-and hold at -42.9 ps (`runs/torrens_voq_place.rst`, section 16). With M2 to
-M6 blocked over the partitions (run 14b, flow of `1996ab2`) the global route
-ended without overflow after 19 iterations, and its repair left setup at
--1.6 ps and hold at +5.0 ps, with global-route parasitics
-(`runs/torrens_voq_route.rst`, sections 6 and 7). Its detailed route (run
-14c, 12 threads) took 2 hours 13 minutes for its first iteration and left
-84,534 violations there; the whole route is longer than a working session,
-so the router now writes its database after every iteration and a route can
-go on from one (`TOP_ROUTE_FROM`, section 10 of the same record).
+run yet. Its build folder was lost with the old machine, so run 15 rebuilt
+it from synthesis on the views of partition run 12, which carry the
+partition's extracted parasitics (`6796576` corrected views that had been
+written without them), and with a 320 ps slew limit on the output ports
+(`82793fe`). Synthesis gave run 14's netlist again (119,820 cells). The
+placement read -127.2 ps before any repair, on the queue state's tally
+paths, the repair after the tree left setup at -1.0 ps and hold at -45.3
+ps (`runs/torrens_voq_place.rst`, section 17), and the global route ended
+without overflow after 17 extra iterations. Its repair left hold at +5.0
+ps and setup at -42.3 ps, because the tail tables are clocked 160 ps after
+the registers that capture their read data (`runs/torrens_voq_route.rst`,
+section 13). The detailed route of run 15 was started from that database;
+its first iteration at the top takes about an hour on this machine, and
+the route writes a snapshot after every iteration, so that a later session
+can go on from one (`TOP_ROUTE_FROM`).
 
-A flat timing trial of run 14b's global-routed database with the
-partitions' final netlists and parasitics (section 11 of the same record)
-showed that the partition's timing views had been written without
-parasitics, which made its clock-to-output about 70 ps and its input hold
-requirement about 45 ps too small. The views are corrected from `6796576`.
-Run 14 goes on with the views it was built with (`TOP_VIEWS=kept`), and the
-trial's misses (setup -83.7 ps on two scan outputs at SS, hold -14.6 ps
-into partition inputs at FF) are left to its ECO and sign-off. The scan
-shift through all 12 chains passes on run 14's tree netlist (section 8).
+Run 14, on the old machine, had routed globally at -1.6 ps with the
+uncorrected views. A flat timing trial of it with the partitions' final
+netlists and parasitics read setup -83.7 ps on two scan outputs at SS and
+hold -14.6 ps into partition inputs at FF (section 11 of the same record).
+Run 15 was built on the corrected views and the port slew limit to remove
+both, which only the routed top's flat timing can confirm. The scan shift
+through all 12 chains passed on run 14's tree netlist (section 8).
 The open items with their figures are listed in `signoff/pending`, in the
 run records and in `doc/verification.rst`.
 
@@ -59,18 +60,18 @@ measured. The partition's figures come from run 12 (flow of `616dc21`, whose
 partition RTL and flow are those of every later commit). The testbench and coverage
 figures of the top come from the RTL of `18c87c1` with the testbench of
 `6ab602f`, as do its mutant figures.
-The top's detailed-route and flat-trial figures come from the flow of
-`1f40bdf` (run 14c and the trial of section 11 of `runs/torrens_voq_route.rst`),
-and the corrected partition views from `6796576`. The README's figures come
+The top's run 15 figures come from the flow of `82793fe`, and its run 14c
+detailed-route and flat-trial figures from the flow of `1f40bdf` (sections
+10 and 11 of `runs/torrens_voq_route.rst`). The README's figures come
 from the commits named here, and each names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.067 ns at SS | setup +14.3 ps at SS, hold +8.2 ps at FF, in func, bist and shift | `signoff`, run 12 |
-| Core clock, top | within 5% of the period (-53 ps) at placement | top run 14 at `8126db7`: -97.6 ps, TNS -2,753.8 ps, 71 endpoints (placed, no tree, before timing repair; run 13 at `6b9c940`: +1.1 ps); partition run 12: +31.4 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
+| Core clock, top | within 5% of the period (-53 ps) at placement | top run 15 at `82793fe`: -127.2 ps, TNS -4,446.5 ps, 80 endpoints (placed, no tree, before timing repair; run 14: -97.6 ps; run 13 at `6b9c940`: +1.1 ps); after the global route's repair -42.3 ps; partition run 12: +31.4 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
 | Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run | `signoff`, run 12 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 12 |
-| Top routing | no violation | global route without overflow after 19 iterations (run 14b); 84,534 violations after the detailed route's first iteration, not run to its end (run 14c) | `runs/torrens_voq_route.rst` |
+| Top routing | no violation | global route without overflow after 17 extra iterations (run 15); 84,534 violations after the detailed route's first iteration, not run to its end (run 14c); run 15's detailed route started | `runs/torrens_voq_route.rst` |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition at peak) | partition 0.25% (1.74 mV); top not run | `signoff` ir, run 12 |
 | Power | | partition 40.5 mW at the peak workload | `signoff` power, run 12 |
 | SLVT share | at most 35% | partition 20.9% of the routed cells | `tests/metrics/cell_metrics.sh`, run 12 |
@@ -112,7 +113,9 @@ comes from Debian's packages, and `make model` installs it when it is missing.
 
 Stages rerun when the content of their inputs changes. `build/` holds every
 result and is not committed. The partition's flow runs on 8 threads and the
-top's on 12 (`TOP_THREADS`), fixed, so that runs repeat. The ECO stage after detailed routing
+top's on 12 (`TOP_THREADS`), fixed, so that runs repeat. Run 15's detailed
+route was given 14 (`make top-route TOP_THREADS=14`), the most that the
+machine's 15 cores allow beside nothing else. The ECO stage after detailed routing
 (`make partition-eco`, `make top-eco`) swaps cells on paths short of their margin to a
 neighbouring Vt, whose layout is the same, so the routing stays as it is.
 
