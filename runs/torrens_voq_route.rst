@@ -549,6 +549,13 @@ Hold buffers of the repair         1,158               2,451
 Whole step                         3 h 18 min          2 h 23 min
 =================================  ==================  ==================
 
+The scan shift was run again on run 15's global-routed database, written
+as a netlist by ``tests/scan/write_netlist.tcl``, with partition run 12's
+final netlist, as in section 8. It shifted all 12 chains without a
+mismatch::
+
+  SCAN PASS: 12 chains shifted for 13155 cycles
+
 14 Open Items
 =============
 

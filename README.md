@@ -51,7 +51,7 @@ netlists and parasitics read setup -83.7 ps on two scan outputs at SS and
 hold -14.6 ps into partition inputs at FF (section 11 of the same record).
 Run 15 was built on the corrected views and the port slew limit to remove
 both, which only the routed top's flat timing can confirm. The scan shift
-through all 12 chains passed on run 14's tree netlist (section 8).
+through all 12 chains passes on run 15's global-routed netlist (section 13).
 The open items with their figures are listed in `signoff/pending`, in the
 run records and in `doc/verification.rst`.
 
@@ -84,7 +84,7 @@ from the commits named here, and each names the run that made it.
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 12 |
 | Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20) at `18c87c1`; partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 12 |
 | No unknown control output after reset | four-state simulation | passes, 968 cycles checked | `make fourstate` |
-| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops, shift passes on the final netlist (1,827 cycles); top 12 chains (3 core chains of 13,054 to 13,055 flops), shift passes on run 14's tree netlist, not yet on a final one | `tests/scan/scan_shift.py`, runs 12 and 14 |
+| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops, shift passes on the final netlist (1,827 cycles); top 12 chains (3 core chains of 13,054 to 13,055 flops), shift passes on run 15's global-routed netlist, not yet on a final one | `tests/scan/scan_shift.py`, runs 12 and 15 |
 
 ## Using the repository
 
