@@ -54,6 +54,7 @@ voq_partition, run 12     3       GDS            +15.62    0        0 viol  0   
 torrens_voq, run 15       3       placed         -127.2    -4446.5  \-      \-        \-      see record
 torrens_voq, run 15       3       clock tree     -1.0      \-       -45.3   \-        \-      see record
 torrens_voq, run 15       3       global route   -42.3     -110.3   +5.0    0         \-      see record
+torrens_voq, run 15       3       detailed rt.   \-        \-       \-      0         85,157  see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -90,4 +91,5 @@ from its snapshot after the second iteration and was stopped (section 12 of
 the same record). Partition run 12 rebuilt the partition from RTL on a new
 machine, after run 11's and run 14's folders were lost with the old one, and
 top run 15 is the top rebuilt on run 12's views (``torrens_voq_place.rst``,
-section 17).
+section 17). Its DRC column is the router's count after its first
+iteration (``torrens_voq_route.rst``, section 14).

@@ -556,14 +556,45 @@ mismatch::
 
   SCAN PASS: 12 chains shifted for 13155 cycles
 
-14 Open Items
+14 Detailed Route of Run 15
+===========================
+
+Run 15's detailed route was started from its global route with ``make
+top-route TOP_THREADS=14``, 20 iterations at most, writing a snapshot after
+each iteration (section 10). Pin access and track assignment took about 7
+minutes, and the first iteration 50 minutes::
+
+  Completing 80% with 54047 violations.
+      elapsed time = 00:32:55, memory = 31153.94 (MB).
+  [INFO DRT-0199]   Number of violations = 85157.
+  [INFO DRT-0267] cpu time = 10:44:24, elapsed time = 00:49:40, memory = 29194.90 (MB), peak = 32844.98 (MB)
+
+The violations by kind and layer after that iteration::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0   1229      0   1052      0    246      0     65      0
+  Metal Spacing     1256   2062      0   5954      0   2990      0    563      0     85      0     20
+  Short                0   8710    516   3136     83   3333    152   1013     62    742     31     30
+  eolKeepOut           0  16074      0   3767      0   4421      0    564      0     96      0     21
+
+Most are on M2 to M4, the layers of the cells' pin access and the spine's
+east-west wires. The count matches run 14c's (84,534), so the corrected
+views and the port slew limit did not change the route's difficulty, and
+the new machine took the iteration in 50 minutes against 2 hours 13. The
+snapshot ``drt_iter0.odb`` was written, and the route was in its second
+iteration when this was written. It ends with the working session; a later
+session on the same build folder goes on with ``make top-route
+TOP_ROUTE_FROM=drt_iterN.odb`` from the last snapshot.
+
+15 Open Items
 =============
 
-* Detailed routing of the top. Run 15's detailed route was started from
-  its global route with ``make top-route TOP_THREADS=14``, writing a
-  snapshot after each iteration (section 10); its state when this was
-  written is given in ``runs.rst``. A later session goes on from the last
-  snapshot with ``TOP_ROUTE_FROM``, if the build folder is still there.
+* Detailed routing of the top. Run 15's route had 85,157 violations after
+  its first iteration (section 14) and ends with the working session. A
+  later session goes on from its last snapshot with ``TOP_ROUTE_FROM``, if
+  the build folder is still there, or routes again from the global route
+  (about 3 hours at the pace of section 14, if the whole route takes 3.7
+  times its first iteration as the partition's run 11 did).
 * The tail tables' clock taps (section 13), which leave setup at -42.3 ps
   at global route. Fixing them reruns the tree and the global route.
 * The ECO stage, GDS and ``signoff run`` of the top, then flat timing of

@@ -40,10 +40,11 @@ ps (`runs/torrens_voq_place.rst`, section 17), and the global route ended
 without overflow after 17 extra iterations. Its repair left hold at +5.0
 ps and setup at -42.3 ps, because the tail tables are clocked 160 ps after
 the registers that capture their read data (`runs/torrens_voq_route.rst`,
-section 13). The detailed route of run 15 was started from that database;
-its first iteration at the top takes about an hour on this machine, and
-the route writes a snapshot after every iteration, so that a later session
-can go on from one (`TOP_ROUTE_FROM`).
+section 13). The detailed route of run 15 was started from that database
+and had 85,157 violations after its first iteration (50 minutes on 14
+threads, section 14). It did not end within the working session; the route
+writes a snapshot after every iteration, so that a later session can go on
+from one (`TOP_ROUTE_FROM`).
 
 Run 14, on the old machine, had routed globally at -1.6 ps with the
 uncorrected views. A flat timing trial of it with the partitions' final
@@ -71,7 +72,7 @@ from the commits named here, and each names the run that made it.
 | Core clock, top | within 5% of the period (-53 ps) at placement | top run 15 at `82793fe`: -127.2 ps, TNS -4,446.5 ps, 80 endpoints (placed, no tree, before timing repair; run 14: -97.6 ps; run 13 at `6b9c940`: +1.1 ps); after the global route's repair -42.3 ps; partition run 12: +31.4 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
 | Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run | `signoff`, run 12 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 12 |
-| Top routing | no violation | global route without overflow after 17 extra iterations (run 15); 84,534 violations after the detailed route's first iteration, not run to its end (run 14c); run 15's detailed route started | `runs/torrens_voq_route.rst` |
+| Top routing | no violation | global route without overflow after 17 extra iterations (run 15); 85,157 violations after the detailed route's first iteration (50 min on 14 threads), not run to its end (run 15; run 14c: 84,534) | `runs/torrens_voq_route.rst` |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition at peak) | partition 0.25% (1.74 mV); top not run | `signoff` ir, run 12 |
 | Power | | partition 40.5 mW at the peak workload | `signoff` power, run 12 |
 | SLVT share | at most 35% | partition 20.9% of the routed cells | `tests/metrics/cell_metrics.sh`, run 12 |
