@@ -57,6 +57,7 @@ torrens_voq, run 15       3       global route   -42.3     -110.3   +5.0    0   
 torrens_voq, run 15       3       detailed rt.   \-        \-       \-      0         85,157  see record
 torrens_voq, run 15       3       detailed rt.   \-        \-       \-      0         59      see record
 torrens_voq, trial 16a    3       stopped        \-        \-       \-      0         \-      see record
+torrens_voq, run 15       3       stopped        \-        \-       \-      0         59      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -98,4 +99,6 @@ iteration (``torrens_voq_route.rst``, section 14) and, in the route's
 second start, after its seventh (section 16), where it stood when the
 working session ended. Trial 16a global-routed run 15's tree with clock
 nets held to M4 to M7 and was stopped in its repair, since its route was
-identical to run 15's (section 17).
+identical to run 15's (section 17). The last run 15 row is the resume of its route from
+``drt_iter7.odb`` in the next session, which read 3,915 violations back,
+repaired them to 59 and was stopped in its fifth pass (section 18).

@@ -685,17 +685,126 @@ Two fixes were tried and neither was kept.
   651 to 658 ps). Which corner that session's arrivals belong to was not
   settled, so the change was not taken into the flow.
 
-18 Open Items
+18 Resume of Run 15 from Its Seventh Iteration
+==============================================
+
+The next working session found the build folder of section 16 intact and
+went on with ``make top-route TOP_THREADS=14 TOP_ROUTE_FROM=drt_iter7.odb``,
+the first routed resume with stripped nets. The first attempt passed pin
+access and track assignment, and stopped 15 minutes into its first pass on
+a scan-enable pin::
+
+  Completing 20% with 1365 violations.
+  [ERROR DRT-1231] Pin u_write_path.g_port\[3\].u_write_queue.store\[8\]\[124\]$_DFF_P_/SE does not have access point
+  Error: route_resume.tcl, 88 DRT-1231
+
+The recipe took the pin name from the log, and the second attempt stripped
+its net (``[INFO FLW-0972] route_resume: 1 nets stripped of their wires``)
+and ran without that error. Its passes gave the following counts.
+
+=========  ======================  ============  ============
+Pass       Rip-up                  Violations    Elapsed
+=========  ======================  ============  ============
+0          incremental, guided     3,915         45 min
+1          around violations       343           98 min
+2          around violations       82            7 min
+3          around violations       59            64 min
+4          around violations       59            22 min
+=========  ======================  ============  ============
+
+The snapshot held 59 violations when it was written (section 16), but the
+first pass over the read-back database found 3,915. The shorts, end-of-line
+and cut-spacing rows are those of section 16, and the rest is metal spacing
+on M1 and M2 that the snapshot did not have::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4
+  CutSpcTbl            0      0      0      0      1      0      1
+  EOL                  0      0      0      0      0      1      0
+  Metal Spacing     1137   2706      0     13      0      7      0
+  Recheck              0      8      0      3      0      0      0
+  Short                0     15      1     11      0      3      0
+  eolKeepOut           0      3      0      1      0      4      0
+
+The cause was not found. The router writes its snapshots inside its
+iteration loop, ahead of the clean-up that ends a route, so a snapshot is
+not the database that a finished route writes, and the two may differ
+there. The repair passes then brought the count back to 59 in 2 hours 50
+minutes, with a peak of 40.3 GB, and pass 4 left it there, so the resume
+gained nothing on the snapshot. Pass 3 ran on a single thread for most of its 64 minutes
+(cpu time 1:13:17 for 1:03:36 elapsed), as the seventh iteration of section
+16 did for its last 30. The 129 violations after section 16's fifth
+iteration (``5_route_drc.rpt-5.rpt``) lie mostly in two clusters between x
+= 190 and 220 um, at y = 160 to 180 um and 230 to 250 um, just below and
+above the four head tables (x = 175 to 220 um, y = 198 to 226 um), and many
+are between signal vias and the VDD and VSS straps.
+
+The resume writes no snapshot of its own, and 13 passes were left, at 20 to
+60 minutes each. It could not end within the working session, so it was
+stopped at the start of pass 5, 4 hours 30 minutes after it began, and
+nothing of it was kept. ``drt_iter7.odb`` is still the furthest point of
+run 15's route.
+
+19 Tail-Table Clocks by Parasitic Estimate
+==========================================
+
+Section 17 left open which corner the flow's two-corner session reads. Run
+15's tree database (``4_1_cts.odb``) was timed twice with placement
+parasitics and the platform's wire estimate (``setRC.tcl``), once with the
+slow and fast corners loaded as the flow loads them and once with the slow
+corner alone. ``arrival_max_rise`` at the tail tables' ``rclk`` pins was
+the same in both (813.0 to 831.0 ps), so in a two-corner session it gives
+the slow corner. The difference of section 17 comes from the clock wires'
+estimate instead. The tree step's session (``cts_prepare.tcl``) sets
+``set_wire_rc -clock -layer M5``, and the separate sessions take the
+platform's clock wire, which has about 2.7 times the resistance per um.
+One BUFx12 (``clkbuf_macro_10``) drives the clock pins of all four tail
+tables over 107 to 133 um, so that one stage holds most of the difference.
+
+The same check on run 15's global-routed database (``5_1_grt.odb``, slow
+corner alone, global-route parasitics) gave the clock that the router's
+layers give. The figures at tail table 0 were as follows.
+
+=====================================  ==================  ==================
+Session                                ``rclk`` arrival    Macro buffer stage
+=====================================  ==================  ==================
+Tree step, clock wires as M5           663 to 670 ps       \-
+Tree database, platform clock wires    816.9 ps            217.1 ps
+Global route, routed layers            692.3 ps            138.3 ps
+=====================================  ==================  ==================
+
+At global route the tail table's clock comes 95 ps after that of
+``init_slot[6]`` (597.8 ps), and the worst path from it still meets setup
+by 12.6 ps. The worst setup paths of that session lie elsewhere::
+
+  worst slack max -48.8
+  tns max -559.5
+  _191570_/ENA (ICGx1_ASAP7_75t_L)     1514.4 1563.2  -48.8 (VIOLATED)
+  u_read_path.g_head_table[0].u_head_table.u_macro.u_macro/raddr_in[0] (fakeregfile_64x64) 1525.6 1567.3  -41.8 (VIOLATED)
+
+The tail tables are therefore late because of one long clock wire, which
+the tree step's estimate hides, and not because of the corner. A buffer
+beside the tail tables, driven from a tree net near them, is the fix that
+follows, and the tree step has to time it with the platform's clock wire.
+It needs a new tree and global route of the top, and was not made in this
+session.
+
+20 Open Items
 =============
 
-* Detailed routing of the top. Run 15's route stood at 59 violations after
-  its seventh iteration (section 16). The next step is ``make top-route
-  TOP_THREADS=14 TOP_ROUTE_FROM=drt_iter7.odb`` on the same build folder,
-  whose resume with stripped nets has not yet run at the top, or a route
-  from the global route again (about 4.5 hours to this point) on a new
-  machine.
-* The tail tables' clock taps (section 17), which leave setup at -42.3 ps
-  at global route. Neither trial of this session was taken into the flow.
+* Detailed routing of the top. Run 15's route stands at 59 violations in
+  ``drt_iter7.odb`` (section 16). A resume from that snapshot lost its
+  repair on reading and needed about 3 hours to come back to 59 (section
+  18), so the resume alone does not finish the route within a working
+  session. The route from the global route needs to end within one
+  session, for example after iteration 7 (``DETAILED_ROUTE_END_ITERATION
+  = 7``), so that it writes a finished
+  database, and the last violations then go to a scripted repair on that
+  database. The single-threaded passes in the two clusters beside the head
+  tables are where the route's time goes.
+* The tail tables' clock (section 19), a buffer beside them with the tree
+  step timed on the platform's clock wire, and the worst global-route
+  paths into a clock gate's enable and head table 0's read address
+  (-48.8 and -41.8 ps).
 * The ECO stage, GDS and ``signoff run`` of the top, then flat timing of
   the final netlists, the scan shift on them and the top's IR maps.
 * Runs 12 and 13 rest on partition runs 8 and 9, and run 14 on partition

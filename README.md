@@ -38,19 +38,23 @@ placement read -127.2 ps before any repair, on the queue state's tally
 paths, the repair after the tree left setup at -1.0 ps and hold at -45.3
 ps (`runs/torrens_voq_place.rst`, section 17), and the global route ended
 without overflow after 17 extra iterations. Its repair left hold at +5.0
-ps and setup at -42.3 ps, on the tail tables' read paths. The tail tables
-are clocked about 55 ps after the mean of the registers on their paths and
-160 ps after the `init_slot` registers that capture them
-(`runs/torrens_voq_route.rst`, sections 13 and 17). The detailed route of
-run 15, started again from its global route on 14 threads, went from 85,157
-violations after its first iteration to 59 after its seventh, in 4 hours 33
-minutes (section 16). The working session ended in its eighth iteration,
-so the top still has no routed database, GDS or sign-off run. The route
-writes a snapshot after every iteration, and a later session on the same
-build folder goes on from `drt_iter7.odb` (`TOP_ROUTE_FROM`). The resumed
-router had stopped on pins without an access point (DRT-1231, section 15),
-so the resume now routes the nets of such pins afresh and tries again,
-which has not yet run at the top.
+ps and setup at -42.3 ps. A slow-corner session with global-route
+parasitics reads -48.8 ps, into a clock gate's enable and head table 0's
+read address. The tail tables are clocked 95 ps after the `init_slot`
+registers, through one clock wire of 107 to 133 um that the tree step's
+wire estimate hides, and their paths meet by 12.6 ps at global route
+(`runs/torrens_voq_route.rst`, sections 13, 17 and 19). The detailed route
+of run 15, started again from its global route on 14 threads, went from
+85,157 violations after its first iteration to 59 after iteration 7, in 4
+hours 33 minutes (section 16), and the working session ended in the next.
+The route writes a snapshot after every iteration, and the next session
+went on from `drt_iter7.odb` (`TOP_ROUTE_FROM`). That resume routed afresh
+the net of a pin that had no access point, as intended, but it read 3,915
+violations back from the snapshot, took 2 hours 50 minutes to return to 59
+and was stopped (section 18). The top therefore still has no routed
+database, GDS or sign-off run. Its route has to end within one working
+session, and the last violations then go to a scripted repair on the
+finished database.
 
 Run 14, on the old machine, had routed globally at -1.6 ps with the
 uncorrected views. A flat timing trial of it with the partitions' final
@@ -67,7 +71,7 @@ measured. The partition's figures come from run 12 (flow of `616dc21`, whose
 partition RTL and flow are those of every later commit). The testbench and coverage
 figures of the top come from the RTL of `18c87c1` with the testbench of
 `6ab602f`, as do its mutant figures.
-The top's run 15 figures come from the flow of `82793fe` (its second detailed-route start ran with the same stage scripts at `2fd421e`), and its run 14c
+The top's run 15 figures come from the flow of `82793fe` (its second detailed-route start ran with the same stage scripts at `2fd421e`, and the resume of section 18 at `fcfd296`), and its run 14c
 detailed-route and flat-trial figures from the flow of `1f40bdf` (sections
 10 and 11 of `runs/torrens_voq_route.rst`). The README's figures come
 from the commits named here, and each names the run that made it.
@@ -78,7 +82,7 @@ from the commits named here, and each names the run that made it.
 | Core clock, top | within 5% of the period (-53 ps) at placement | top run 15 at `82793fe`: -127.2 ps, TNS -4,446.5 ps, 80 endpoints (placed, no tree, before timing repair; run 14: -97.6 ps; run 13 at `6b9c940`: +1.1 ps); after the global route's repair -42.3 ps; partition run 12: +31.4 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
 | Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run | `signoff`, run 12 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 12 |
-| Top routing | no violation | global route without overflow after 17 extra iterations (run 15); detailed route at 59 violations after its seventh iteration (4 h 33 min on 14 threads, not run to its end; 85,157 after the first) | `runs/torrens_voq_route.rst`, run 15 |
+| Top routing | no violation | global route without overflow after 17 extra iterations (run 15); detailed route at 59 violations after iteration 7 (4 h 33 min on 14 threads, not run to its end; 85,157 after the first); a resume from that snapshot read 3,915 back and was stopped at 59 | `runs/torrens_voq_route.rst`, run 15, sections 16 and 18 |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition at peak) | partition 0.25% (1.74 mV); top not run | `signoff` ir, run 12 |
 | Power | | partition 40.5 mW at the peak workload | `signoff` power, run 12 |
 | SLVT share | at most 35% | partition 20.9% of the routed cells | `tests/metrics/cell_metrics.sh`, run 12 |
