@@ -725,22 +725,42 @@ on M1 and M2 that the snapshot did not have::
   Short                0     15      1     11      0      3      0
   eolKeepOut           0      3      0      1      0      4      0
 
-The cause was not found. The router writes its snapshots inside its
-iteration loop, ahead of the clean-up that ends a route, so a snapshot is
-not the database that a finished route writes, and the two may differ
-there. The repair passes then brought the count back to 59 in 2 hours 50
+The repair passes then brought the count back to 59 in 2 hours 50
 minutes, with a peak of 40.3 GB, and pass 4 left it there, so the resume
-gained nothing on the snapshot. Pass 3 ran on a single thread for most of its 64 minutes
-(cpu time 1:13:17 for 1:03:36 elapsed), as the seventh iteration of section
+gained nothing on the snapshot. Pass 3 ran on a single thread for most
+of its 64 minutes (cpu time 1:13:17 for 1:03:36 elapsed), as the seventh iteration of section
 16 did for its last 30. The 129 violations after section 16's fifth
 iteration (``5_route_drc.rpt-5.rpt``) lie mostly in two clusters between x
 = 190 and 220 um, at y = 160 to 180 um and 230 to 250 um, just below and
 above the four head tables (x = 175 to 220 um, y = 198 to 226 um), and many
 are between signal vias and the VDD and VSS straps.
 
+The read-back was checked on the partition, whose route takes minutes, in
+a scratch folder with the same resume script and its first pass alone, on
+4 to 8 threads. The snapshots came from a route of run 12's global route in
+the same folder with the top's snapshot hook. The results were as follows.
+
+========================================  ==============  ==============
+Database read back                        Router count    After pass 0
+========================================  ==============  ==============
+Run 12's finished route (``5_2_route``)   0               51
+Snapshot after iteration 0                13,436          stopped, DRT-1231
+Snapshot after iteration 1, 1 net strip   3,320           3,191
+========================================  ==============  ==============
+
+The 51 on the finished route are metal spacing on M1 (12) and M2 (39),
+the class that the top gained, although that route's GDS passes the kit's
+DRC deck in the partition's sign-off run 12. A snapshot read back kept its
+repair on the partition, apart from the pin without access point. Reading a
+routed database back therefore adds M1 and M2 spacing markers that the
+router had not reported, 51 on the partition's finished route and 3,843 on
+the top's snapshot, and at the top their repair is slow because of the
+single-threaded passes. Whether the top's
+markers were real in the layout was not checked.
+
 The resume writes no snapshot of its own, and 13 passes were left, at 20 to
 60 minutes each. It could not end within the working session, so it was
-stopped at the start of pass 5, 4 hours 30 minutes after it began, and
+stopped at the start of pass 5, 4 hours 28 minutes after it began, and
 nothing of it was kept. ``drt_iter7.odb`` is still the furthest point of
 run 15's route.
 
@@ -792,10 +812,10 @@ session.
 =============
 
 * Detailed routing of the top. Run 15's route stands at 59 violations in
-  ``drt_iter7.odb`` (section 16). A resume from that snapshot lost its
-  repair on reading and needed about 3 hours to come back to 59 (section
-  18), so the resume alone does not finish the route within a working
-  session. The route from the global route needs to end within one
+  ``drt_iter7.odb`` (section 16). Read back, that snapshot showed 3,915,
+  mostly M1 and M2 spacing markers that reading adds, and the resume
+  needed about 3 hours to come back to 59 (section 18), so a resume does
+  not finish the route within a working session. The route from the global route needs to end within one
   session, for example after iteration 7 (``DETAILED_ROUTE_END_ITERATION
   = 7``), so that it writes a finished
   database, and the last violations then go to a scripted repair on that
