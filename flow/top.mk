@@ -166,6 +166,16 @@ TOP_ROUTE_WITH_OVERFLOW ?= 0
 # afresh.
 TOP_SNAPSHOTS   = $(TOP_WORK)/snapshots
 TOP_ROUTE_FROM ?=
+
+# The route from the global route stops after iteration 7, which run 15
+# reached at 59 violations in 4.5 hours, so that it ends within a working
+# session. Later passes held 59 for an hour and a half, single-threaded
+# around the head tables. The global route left no antenna violation, and a
+# second detailed route after diode insertion would cost another pin-access
+# pass, so the router's own antenna loop is skipped and the check after it
+# reports what is left.
+TOP_ROUTE_END_ITERATION ?= 7
+TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1
 TOP_ROUTE_STRIP = $(TOP_SNAPSHOTS)/strip_pins.txt
 TOP_RESUME_LOG  = $(TOP_WORK)/logs/asap7/torrens_voq/base/5_2_route_resume.log
 
@@ -176,7 +186,7 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	  exit 1; \
 	fi
 ifeq ($(TOP_ROUTE_FROM),)
-	$(TOP_ORFS) do-5_2_route PRE_DETAIL_ROUTE_TCL=$(abspath flow/torrens_voq/route_snapshots.tcl) \
+	$(TOP_ORFS) do-5_2_route $(TOP_ROUTE_SETTINGS) PRE_DETAIL_ROUTE_TCL=$(abspath flow/torrens_voq/route_snapshots.tcl) \
 	  VOQ_ROUTE_SNAPSHOTS=$(abspath $(TOP_SNAPSHOTS))
 else
 	test -s $(TOP_SNAPSHOTS)/$(TOP_ROUTE_FROM)
