@@ -627,7 +627,67 @@ Hold after the tree's repair       -42.9 ps            -45.3 ps
 Run 15's global route is described in ``torrens_voq_route.rst``, section
 13.
 
-18 Open Items
+18 Clock Tree Trials on Run 15's Placement
+==========================================
+
+The two clusters of run 15's detailed-route violations beside the head
+tables (``torrens_voq_route.rst``, section 18) were read on its tree
+(``4_cts.odb``). In a 12 x 9 um window at x 203 to 215 um and y 234 to
+243 um sit 16 clock gates, each driving four ``queue_head_bank`` flops, and
+50 BUFx24 clock buffers, since every gate has a root buffer and two branch
+buffers of its own. The cluster below the tables is of another kind. A 7 x
+8 um window there holds 26 BUFx12f wire buffers of partition return bits
+(``ret_cell[2171]`` to ``[2200]``) side by side. The tree step's log shows
+why the gates carry so many buffers::
+
+  [WARNING CTS-0132] -balance_levels is obsolete.
+  [INFO CTS-0050] Root buffer is BUFx24_ASAP7_75t_L.
+  [INFO CTS-0051] Sink buffer is BUFx24_ASAP7_75t_L.
+  [INFO CTS-0028]  Total number of sinks: 4.
+  [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+The builder takes BUFx24 for every buffer and gives even a 4-flop gated
+net an H-tree of one level. Of the 832 nets that it built, 670 got 3
+buffers each, and the tree has 5,320 buffers. The option
+``-balance_levels`` in ``CTS_ARGS``, which was meant to balance the levels
+below the gates (section 14), has no effect in this OpenROAD.
+
+Three trees were built in scratch folders from run 15's placement, on one
+thread and the flow of ``556d215``. Trial 16b leaves every gated net with at
+most 16 loads and a half perimeter of at most 30 um out of the tree
+(``set_cts_config -skip_nets``, 655 nets) and drops ``-balance_levels``.
+Trial 16c adds ``VOQ_MACRO_LEVELS=1``, so that the tables' clock buffers
+join the tree one level above the leaves. Trial 16d is trial 16b with each
+such gate sized for its load (ICGx2 up to 8 loads, ICGx4 above). The
+slew is the worst at a load of those gates, at the slow corner with
+placement parasitics. The following table compares them.
+
+=================================  ==========  ==========  ==========  ==========
+Item                               Run 15      Trial 16b   Trial 16c   Trial 16d
+=================================  ==========  ==========  ==========  ==========
+Clock buffers                      5,320       3,355       3,355       3,355
+Setup endpoints before repair      517         376         371         373
+Setup before repair                -219.5 ps   -189.2 ps   -154.4 ps   -195.0 ps
+Setup after the tree's repair      -1.0 ps     -0.5 ps     +0.7 ps     -0.0 ps
+Hold after the tree's repair       -45.3 ps    -46.9 ps    -45.7 ps    -36.9 ps
+Hold buffers                       1,234       1,247       1,255       1,218
+Worst slew at a local gate's load  \-          144.9 ps    \-          51.2 ps
+Latest register clock arrival      814.0 ps    \-          \-          752.5 ps
+=================================  ==========  ==========  ==========  ==========
+
+Trial 16b's ICGx1 gates reach 145 ps of slew at 13 loads, which trial 16d
+brings to 51 ps. In trial 16c the tail tables still joined nets 49 to 72 um
+away, and their hold stayed the worst endpoint (``wdata_in[45]`` of tail
+table 1), so 16c is not taken. In the hot window of trial 16b, 5 of the 50
+BUFx24 are left and the cell area falls from 79 to 59 um2, while the pin
+count falls only from 2,032 to 1,860, because the queue state's own logic
+is dense there. Trial 16d saves 1,965 BUFx24 (about 860 um2) and 61 ps of
+clock insertion delay. It becomes the top's tree step (``PRE_CTS_TCL``
+of the top, ``flow/torrens_voq/cts_prepare.tcl``) for the next run, which
+starts again from the tree. Whether it removes the route's clusters is not
+known until that run's detailed route.
+
+19 Open Items
 =============
 
 * The top's routing, GDS and sign-off have not been run to the end; see
