@@ -58,6 +58,7 @@ torrens_voq, run 15       3       detailed rt.   \-        \-       \-      0   
 torrens_voq, run 15       3       detailed rt.   \-        \-       \-      0         59      see record
 torrens_voq, trial 16a    3       stopped        \-        \-       \-      0         \-      see record
 torrens_voq, run 15       3       stopped        \-        \-       \-      0         59      see record
+torrens_voq, run 15       3       routed         -104.6    \-       -6.6    0         59      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -101,4 +102,8 @@ working session ended. Trial 16a global-routed run 15's tree with clock
 nets held to M4 to M7 and was stopped in its repair, since its route was
 identical to run 15's (section 17). The last run 15 row is the resume of its route from
 ``drt_iter7.odb`` in the next session, which read 3,915 violations back,
-repaired them to 59 and was stopped in its fifth pass (section 18).
+repaired them to 59 and was stopped in its fifth pass (section 18). The
+routed row is the route's third start, which stopped after iteration 7 and
+wrote its database. Its timing is the ECO stage's reading with extracted
+parasitics before any swap (setup at SS, hold the worst of SS and FF),
+and the stage stopped before writing (section 20).

@@ -682,10 +682,11 @@ table 1), so 16c is not taken. In the hot window of trial 16b, 5 of the 50
 BUFx24 are left and the cell area falls from 79 to 59 um2, while the pin
 count falls only from 2,032 to 1,860, because the queue state's own logic
 is dense there. Trial 16d saves 1,965 BUFx24 (about 860 um2) and 61 ps of
-clock insertion delay. It becomes the top's tree step (``PRE_CTS_TCL``
-of the top, ``flow/torrens_voq/cts_prepare.tcl``) for the next run, which
-starts again from the tree. Whether it removes the route's clusters is not
-known until that run's detailed route.
+clock insertion delay. It is not yet in the flow. The top's settings are
+inputs of its tree stage, so the change would start the top again from
+the tree, and run 15's routed database is first taken through its ECO and
+sign-off. Whether trial 16d removes the route's clusters is not known
+until a detailed route is run on it.
 
 19 Open Items
 =============

@@ -808,25 +808,59 @@ follows, and the tree step has to time it with the platform's clock wire.
 It needs a new tree and global route of the top, and was not made in this
 session.
 
-20 Open Items
+20 Detailed Route of Run 15 to Its Seventh Iteration
+===================================================
+
+The route now stops after iteration 7 (``TOP_ROUTE_END_ITERATION``,
+commit ``556d215``), so that it writes its database within a working
+session. ``make top-route TOP_THREADS=14`` went again from run 15's global
+route, with the same stage scripts as section 16, and repeated that
+route's counts exactly (85,157 after iteration 0, 16,566, 11,694, 724,
+228, 129, 77 and 59). It took 4 hours 14 minutes with a peak of 37.4 GB.
+The router's lines at the end were::
+
+  [INFO DRT-0199]   Number of violations = 59.
+  [INFO DRT-0198] Complete detail routing.
+  Total wire length = 2811358 um.
+  Total number of vias = 2178928.
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+
+The top therefore has a routed database (``5_route.odb``) with 59 router
+violations and no antenna violation. The ECO stage (``make top-eco``)
+read it with extracted parasitics and gave::
+
+  [INFO FLW-0960] eco before slow  setup WNS  -104.57  hold WNS    -6.60
+  [INFO FLW-0960] eco before fast  setup WNS   152.12  hold WNS    -5.55
+  [INFO FLW-0961] eco before setup violations 305, hold violations 37
+  [INFO FLW-0963] eco: 626 swaps for setup, 389 for hold
+  [ERROR FLW-0965] eco: slew pin scan_out[3] not found
+
+The Vt swaps left 10 setup paths short of the 15 ps margin and 29 hold
+paths short of 5 ps. The stage then stopped in its slew step, whose parser
+looks up every slew violator as a cell pin, while at the top the worst are
+output ports (``scan_out[3]``). The swaps were not written, and the GDS,
+the final report and ``signoff run`` of the top were not reached. The
+setup of -104.6 ps at the slow corner is far below the global route's
+-42.3 ps and has not been read path by path yet.
+
+21 Open Items
 =============
 
-* Detailed routing of the top. Run 15's route stands at 59 violations in
-  ``drt_iter7.odb`` (section 16). Read back, that snapshot showed 3,915,
-  mostly M1 and M2 spacing markers that reading adds, and the resume
-  needed about 3 hours to come back to 59 (section 18), so a resume does
-  not finish the route within a working session. The route from the global route needs to end within one
-  session, for example after iteration 7 (``DETAILED_ROUTE_END_ITERATION
-  = 7``), so that it writes a finished
-  database, and the last violations then go to a scripted repair on that
-  database. The single-threaded passes in the two clusters beside the head
-  tables are where the route's time goes.
+* The ECO stage at the top. Its slew step has to take output ports as
+  well as pins (``flow/common/eco.tcl``), then the ECO, GDS and
+  ``signoff run`` of run 15's routed database can follow. The routed
+  setup of -104.6 ps has to be read path by path.
+* The 59 violations of run 15's route (section 20), for a scripted repair
+  on the routed database, and the clusters beside the head tables, which
+  the tree of trial 16d (``torrens_voq_place.rst``, section 18) may
+  remove.
 * The tail tables' clock (section 19), a buffer beside them with the tree
   step timed on the platform's clock wire, and the worst global-route
   paths into a clock gate's enable and head table 0's read address
   (-48.8 and -41.8 ps).
-* The ECO stage, GDS and ``signoff run`` of the top, then flat timing of
-  the final netlists, the scan shift on them and the top's IR maps.
+* Flat timing of the final netlists, the scan shift on them and the top's
+  IR maps, which wait for the top's GDS.
 * Runs 12 and 13 rest on partition runs 8 and 9, and run 14 on partition
   run 11, whose folders were lost with their machines. Run 15 rests on
   partition run 12.

@@ -28,9 +28,9 @@ The RTL froze at `18c87c1` (`doc/specification.rst`, section 11), and the
 floorplans keep the outlines derived from its netlists: partition die
 191.538 x 137.430 um, top die 445.770 x 423.360 um.
 
-The top is not signed off, and it has no routed database, GDS or sign-off
-run yet. Its build folder was lost with the old machine, so run 15 rebuilt
-it from synthesis on the views of partition run 12, which carry the
+The top is not signed off, and it has no GDS or sign-off run yet. Its
+build folder was lost with the old machine, so run 15 rebuilt it from
+synthesis on the views of partition run 12, which carry the
 partition's extracted parasitics (`6796576` corrected views that had been
 written without them), and with a 320 ps slew limit on the output ports
 (`82793fe`). Synthesis gave run 14's netlist again (119,820 cells). The
@@ -51,10 +51,14 @@ The route writes a snapshot after every iteration, and the next session
 went on from `drt_iter7.odb` (`TOP_ROUTE_FROM`). That resume routed afresh
 the net of a pin that had no access point, as intended, but it read 3,915
 violations back from the snapshot, took 2 hours 50 minutes to return to 59
-and was stopped (section 18). The top therefore still has no routed
-database, GDS or sign-off run. Its route has to end within one working
-session, and the last violations then go to a scripted repair on the
-finished database.
+and was stopped (section 18). A third start from the global route, which
+now stops after iteration 7, wrote the top's first routed database, with 59 router violations and no antenna
+violation, in 4 hours 14 minutes (section 20). The ECO stage read setup
+-104.6 ps at SS and hold -6.6 ps on it with extracted parasitics and
+stopped in its slew step on an output port, so the top still has no GDS
+or sign-off run. A clock-tree trial on run 15's placement leaves small
+local gated nets out of the tree and saves 1,965 of its 5,320 BUFx24
+(`runs/torrens_voq_place.rst`, section 18). It is not yet in the flow.
 
 Run 14, on the old machine, had routed globally at -1.6 ps with the
 uncorrected views. A flat timing trial of it with the partitions' final
@@ -71,7 +75,7 @@ measured. The partition's figures come from run 12 (flow of `616dc21`, whose
 partition RTL and flow are those of every later commit). The testbench and coverage
 figures of the top come from the RTL of `18c87c1` with the testbench of
 `6ab602f`, as do its mutant figures.
-The top's run 15 figures come from the flow of `82793fe` (its second detailed-route start ran with the same stage scripts at `2fd421e`, and the resume of section 18 at `fcfd296`), and its run 14c
+The top's run 15 figures come from the flow of `82793fe` (its second detailed-route start ran with the same stage scripts at `2fd421e`, the resume of section 18 at `fcfd296`, and the routed database of section 20 at `556d215`), and its run 14c
 detailed-route and flat-trial figures from the flow of `1f40bdf` (sections
 10 and 11 of `runs/torrens_voq_route.rst`). The README's figures come
 from the commits named here, and each names the run that made it.
@@ -80,9 +84,9 @@ from the commits named here, and each names the run that made it.
 |---|---|---|---|
 | Core clock, partition | 1.067 ns at SS | setup +14.3 ps at SS, hold +8.2 ps at FF, in func, bist and shift | `signoff`, run 12 |
 | Core clock, top | within 5% of the period (-53 ps) at placement | top run 15 at `82793fe`: -127.2 ps, TNS -4,446.5 ps, 80 endpoints (placed, no tree, before timing repair; run 14: -97.6 ps; run 13 at `6b9c940`: +1.1 ps); after the global route's repair -42.3 ps; partition run 12: +31.4 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
-| Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run | `signoff`, run 12 |
+| Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run by `signoff`, routed top at -104.6 ps setup (SS) and -6.6 ps hold before its ECO | `signoff`, run 12; `runs/torrens_voq_route.rst`, section 20 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 12 |
-| Top routing | no violation | global route without overflow after 17 extra iterations (run 15); detailed route at 59 violations after iteration 7 (4 h 33 min on 14 threads, not run to its end; 85,157 after the first); a resume from that snapshot read 3,915 back and was stopped at 59 | `runs/torrens_voq_route.rst`, run 15, sections 16 and 18 |
+| Top routing | no violation | global route without overflow after 17 extra iterations (run 15); routed with 59 detailed-router violations after iteration 7 (4 h 14 min on 14 threads, route stage of `556d215`), no antenna violation | `runs/torrens_voq_route.rst`, run 15, sections 16 and 20 |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition at peak) | partition 0.25% (1.74 mV); top not run | `signoff` ir, run 12 |
 | Power | | partition 40.5 mW at the peak workload | `signoff` power, run 12 |
 | SLVT share | at most 35% | partition 20.9% of the routed cells | `tests/metrics/cell_metrics.sh`, run 12 |
