@@ -143,11 +143,22 @@ proc slew_drivers { } {
       continue
     }
     set pin [get_pins -quiet $name]
-    if { $pin eq "" } {
+    if { $pin ne "" } {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      }
+      continue
+    }
+
+    # An output port's violation belongs to the cell that drives its net
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
       utl::error FLW 965 "eco: slew pin $name not found"
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      }
     }
   }
   if { [llength $drivers] == 0 && [sta::max_slew_violation_count] > 0 } {
