@@ -7,20 +7,28 @@
 # Timing repair after the tree runs in the post-CTS hook, once the tables are
 # on the register tree and the port budgets follow the built tree. The
 # partitions stay on the builder's macro tree.
-export PRE_CTS_TCL            = $(VOQ_FLOW_DIR)/common/cts_prepare.tcl
+export PRE_CTS_TCL            = $(VOQ_FLOW_DIR)/torrens_voq/cts_prepare.tcl
 export POST_CTS_TCL           = $(VOQ_FLOW_DIR)/common/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export VOQ_TREE_BLOCKS        = voq_partition
 export VOQ_MACRO_LEVELS       = 3
 export VOQ_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
-# 830 clock gates sit between the root and most flops. In run 8's tree a
-# gated branch reached its flops up to 150 ps after the free register tree
-# (540 against 391 ps at FF), and after hold repair 32,348 endpoints still
-# missed hold at FF, 10,063 of them from a lane's return register into its
-# gated FIFO entries. The builder is therefore asked to balance the levels
-# below the gates.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Clock gates with at most 16 loads within 30 um (half perimeter) drive
+# their flops alone, through a gate sized for the load.
+export VOQ_LOCAL_GATE_LOADS = 16
+export VOQ_LOCAL_GATE_SPAN  = 30
+export VOQ_LOCAL_GATE_SMALL = ICGx2_ASAP7_75t_L
+export VOQ_LOCAL_GATE_LARGE = ICGx4_ASAP7_75t_L
+
+# Output ports more than 40 um from their driving cell get a buffer at the pin.
+export VOQ_PORT_BUFFER_SPAN = 40
+export VOQ_PORT_BUFFER      = BUFx4f_ASAP7_75t_R
+
+# The builder takes BUFx24 for every buffer of the tree. Its
+# -balance_levels, which run 8's late gated branches had called for, is
+# obsolete in this OpenROAD (CTS-0132) and is no longer passed.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
