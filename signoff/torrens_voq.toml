@@ -76,11 +76,11 @@ input_ns  = [0.000, 4.000]
 # =============================================================================
 # Crossings
 # =============================================================================
-# Resets are sampled as data by two-flop synchronizers on their own clocks.
+# Resets are sampled as data by two-flop synchronizers on their own clocks,
+# in every mode.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
 reason = "core and ring resets enter through their reset synchronizers"
 
 # trst_n clears the TAP flops directly and is released while TCK is stopped
