@@ -59,6 +59,9 @@ torrens_voq, run 15       3       detailed rt.   \-        \-       \-      0   
 torrens_voq, trial 16a    3       stopped        \-        \-       \-      0         \-      see record
 torrens_voq, run 15       3       stopped        \-        \-       \-      0         59      see record
 torrens_voq, run 15       3       routed         -104.6    \-       -6.6    0         59      see record
+torrens_voq, run 15       3       ECO, GDS       -66.6     -341.6   -5.8    0         59      see record
+torrens_voq, trial 16e    3       global route   +0.05     0        +5.0    0         \-      see record
+torrens_voq, run 16       3       global route   +0.20     0        +5.0    0         \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -107,3 +110,10 @@ routed row is the route's third start, which stopped after iteration 7 and
 wrote its database. Its timing is the ECO stage's reading with extracted
 parasitics before any swap (setup at SS, hold the worst of SS and FF),
 and the stage stopped before writing (section 20).
+The ECO, GDS row is run 15 after the ECO stage, timed by ``signoff``
+(setup and TNS at SS, hold the worst of SS and FF, section 21). Trial 16e is
+run 15's placement with run 16's local gated nets, through the tree and the
+global route, and its timing is the global route's repair report (section
+22).
+Run 16 adds the output-port buffers to trial 16e, and its row is the
+global route's repair report.

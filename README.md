@@ -18,65 +18,51 @@ south edge, which faces the top's spine.
 ## Status
 
 The partition is signed off: `signoff` ends with `SIGNOFF PASS` on run 12
-(27 checks). Run 12 rebuilt it from RTL on a new machine with the flow of
-`616dc21` in 49 minutes (placed at +31.4 ps, routed without a violation),
-and its ECO stage, which swaps Vt on the routed database, took setup from
--0.03 ps to +15.6 ps. Runs 10 and 11 had passed the same way on the machine
-before.
+(28 checks, last run on the GDS rewritten at `302ff67`). Run 12 rebuilt it
+from RTL with the flow of `616dc21` in 49 minutes (placed at +31.4 ps,
+routed without a violation), and its ECO stage, which swaps Vt on the
+routed database, took setup from -0.03 ps to +15.6 ps.
 
 The RTL froze at `18c87c1` (`doc/specification.rst`, section 11), and the
 floorplans keep the outlines derived from its netlists: partition die
 191.538 x 137.430 um, top die 445.770 x 423.360 um.
 
-The top is not signed off, and it has no GDS or sign-off run yet. Its
-build folder was lost with the old machine, so run 15 rebuilt it from
-synthesis on the views of partition run 12, which carry the
-partition's extracted parasitics (`6796576` corrected views that had been
-written without them), and with a 320 ps slew limit on the output ports
-(`82793fe`). Synthesis gave run 14's netlist again (119,820 cells). The
-placement read -127.2 ps before any repair, on the queue state's tally
-paths, the repair after the tree left setup at -1.0 ps and hold at -45.3
-ps (`runs/torrens_voq_place.rst`, section 17), and the global route ended
-without overflow after 17 extra iterations. Its repair left hold at +5.0
-ps and setup at -42.3 ps. A slow-corner session with global-route
-parasitics reads -48.8 ps, into a clock gate's enable and head table 0's
-read address. The tail tables are clocked 95 ps after the `init_slot`
-registers, through one clock wire of 107 to 133 um that the tree step's
-wire estimate hides, and their paths meet by 12.6 ps at global route
-(`runs/torrens_voq_route.rst`, sections 13, 17 and 19). The detailed route
-of run 15, started again from its global route on 14 threads, went from
-85,157 violations after its first iteration to 59 after iteration 7, in 4
-hours 33 minutes (section 16), and the working session ended in the next.
-The route writes a snapshot after every iteration, and the next session
-went on from `drt_iter7.odb` (`TOP_ROUTE_FROM`). That resume routed afresh
-the net of a pin that had no access point, as intended, but it read 3,915
-violations back from the snapshot, took 2 hours 50 minutes to return to 59
-and was stopped (section 18). A third start from the global route, which
-now stops after iteration 7, wrote the top's first routed database, with 59 router violations and no antenna
-violation, in 4 hours 14 minutes (section 20). The ECO stage read setup
--104.6 ps at SS and hold -6.6 ps on it with extracted parasitics and
-stopped in its slew step on an output port, so the top still has no GDS
-or sign-off run. A clock-tree trial on run 15's placement leaves small
-local gated nets out of the tree and saves 1,965 of its 5,320 BUFx24
-(`runs/torrens_voq_place.rst`, section 18). It is not yet in the flow.
+The top is not signed off. Run 15 (flow of `82793fe`, route stage of
+`556d215`, ECO stage of `302ff67`) is the first top with a GDS, built on the
+views of partition run 12. Its detailed route stops after iteration 7 with
+59 router violations (26 of them shorts) and no antenna violation. The ECO
+stage took setup at SS from -104.6 ps to -66.6 ps and hold from -6.6 ps to
+-4.9 ps. Its `signoff` run passes bench, structure, equivalence, RTL
+match, coverage, gate-level simulation, grid, placement, macros, corners,
+parasitics and power, and fails slack (setup -66.6 ps into head table 0's
+read address, hold -5.8 ps at FF from input ports), electrical (1.24 ns
+of slew at `scan_out[3]`) and crossings (reset entry limited to `func`,
+since corrected). Static drop reaches 3.26% on VDD and 4.45% on VSS
+against 2.0%, at the 64x64 table macros alone. Its DRC had run 152 of 387
+windows in 1.5 hours when it was stopped, and LVS, routing and clocks did
+not report. The scan shift through all 12 chains passes
+on the final netlists of both levels, and flat timing of the hierarchy
+reads setup -66.6 ps and hold -11.3 ps at SS and -8.5 ps at FF
+(`runs/torrens_voq_route.rst`, section 21).
 
-Run 14, on the old machine, had routed globally at -1.6 ps with the
-uncorrected views. A flat timing trial of it with the partitions' final
-netlists and parasitics read setup -83.7 ps on two scan outputs at SS and
-hold -14.6 ps into partition inputs at FF (section 11 of the same record).
-Run 15 was built on the corrected views and the port slew limit to remove
-both, which only the routed top's flat timing can confirm. The scan shift
-through all 12 chains passes on run 15's global-routed netlist (section 13).
-The open items with their figures are listed in `signoff/pending`, in the
-run records and in `doc/verification.rst`.
+Run 16 is built from run 15's placement with the clock-tree hook of
+`2ff0c44`: clock gates of up to 16 flops within 30 um drive their flops
+without tree buffers (3,355 clock buffers against 5,320), and output ports
+far from their driving cell get a buffer at the pin. A global route of the
+new tree without the port buffers (trial 16e) ended without overflow at
+setup +0.05 ps and hold +5.0 ps after its repair, where run 15 had -42.3
+and +5.0 ps (section 22). Run 16, with the port buffers, global-routed
+without overflow at setup +0.20 ps and hold +5.0 ps, and no output port
+is over the slew limit. Its detailed route has not started. The open items with their figures
+are listed in `signoff/pending`, in the run records and in
+`doc/verification.rst`.
 
 The table below gives the specification's targets against what was
 measured. The partition's figures come from run 12 (flow of `616dc21`, whose
 partition RTL and flow are those of every later commit). The testbench and coverage
 figures of the top come from the RTL of `18c87c1` with the testbench of
 `6ab602f`, as do its mutant figures.
-The top's run 15 figures come from the flow of `82793fe` (its second detailed-route start ran with the same stage scripts at `2fd421e`, the resume of section 18 at `fcfd296`, and the routed database of section 20 at `556d215`), and its run 14c
-detailed-route and flat-trial figures from the flow of `1f40bdf` (sections
+The top's run 15 figures come from the flow of `82793fe` (route stage of `556d215`, ECO and finish of `302ff67`), trial 16e and run 16 from that of `2ff0c44`, and run 14c's detailed-route and flat-trial figures from the flow of `1f40bdf` (sections
 10 and 11 of `runs/torrens_voq_route.rst`). The README's figures come
 from the commits named here, and each names the run that made it.
 
@@ -84,10 +70,10 @@ from the commits named here, and each names the run that made it.
 |---|---|---|---|
 | Core clock, partition | 1.067 ns at SS | setup +14.3 ps at SS, hold +8.2 ps at FF, in func, bist and shift | `signoff`, run 12 |
 | Core clock, top | within 5% of the period (-53 ps) at placement | top run 15 at `82793fe`: -127.2 ps, TNS -4,446.5 ps, 80 endpoints (placed, no tree, before timing repair; run 14: -97.6 ps; run 13 at `6b9c940`: +1.1 ps); after the global route's repair -42.3 ps; partition run 12: +31.4 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
-| Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top not run by `signoff`, routed top at -104.6 ps setup (SS) and -6.6 ps hold before its ECO | `signoff`, run 12; `runs/torrens_voq_route.rst`, section 20 |
+| Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top run 15 setup -66.6 ps at SS in func and bist (12 endpoints, TNS -341.6 ps), hold -2.5 ps at SS and -5.8 ps at FF (39 endpoints) in every mode | `signoff`, run 12; `signoff`, run 15 (`runs/torrens_voq_route.rst`, section 21) |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 12 |
-| Top routing | no violation | global route without overflow after 17 extra iterations (run 15); routed with 59 detailed-router violations after iteration 7 (4 h 14 min on 14 threads, route stage of `556d215`), no antenna violation | `runs/torrens_voq_route.rst`, run 15, sections 16 and 20 |
-| Static IR drop | 3% at 1.25 x peak (0.4% for the partition at peak) | partition 0.25% (1.74 mV); top not run | `signoff` ir, run 12 |
+| Top routing | no violation | run 15: global route without overflow after 17 extra iterations; 59 detailed-router violations after iteration 7 (4 h 14 min on 14 threads), no antenna violation; GDS written. Trial 16e: global route without overflow after 16 extra iterations | `runs/torrens_voq_route.rst`, sections 16, 20 to 22 |
+| Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.25% (1.74 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV), at the table macros | `signoff` ir, runs 12 and 15; `runs/ir/` |
 | Power | | partition 40.5 mW at the peak workload | `signoff` power, run 12 |
 | SLVT share | at most 35% | partition 20.9% of the routed cells | `tests/metrics/cell_metrics.sh`, run 12 |
 | Partition utilization | 54% | 54.2% placed, 55.6% routed | `tests/metrics/cell_metrics.sh`, run 12 |
@@ -99,7 +85,7 @@ from the commits named here, and each names the run that made it.
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 12 |
 | Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20) at `18c87c1`; partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 12 |
 | No unknown control output after reset | four-state simulation | passes, 968 cycles checked | `make fourstate` |
-| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops, shift passes on the final netlist (1,827 cycles); top 12 chains (3 core chains of 13,054 to 13,055 flops), shift passes on run 15's global-routed netlist, not yet on a final one | `tests/scan/scan_shift.py`, runs 12 and 15 |
+| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops (1,827 cycles); top 12 chains (3 core chains of 13,054 to 13,055 flops, 13,155 cycles); the shift passes on the final netlists of both levels | `make scan-shift-final`, runs 12 and 15 |
 
 ## Using the repository
 
