@@ -11,9 +11,10 @@ Torrens-VOQ Partition Port Budgets
 
 The partition ``voq_partition`` has a registered boundary. Every input is
 sampled by a flip-flop next to its pin and every output is launched by one.
-The read commands ``rd<l>_valid`` and ``rd<l>_slot`` are the only exception
-on the top's side: they leave the head-table macro of lane l without a
-register and enter a partition register directly.
+The read slot ``rd<l>_slot`` is the only exception on the top's side: it
+leaves the head-table macro of lane l without a register and enters a
+partition register directly. Its companion ``rd<l>_valid`` comes from a top
+register.
 
 A path across the boundary therefore runs from a register at one level to a
 register at the other within one core clock period of 1,067 ps. After the
@@ -49,11 +50,13 @@ and up to 300 um of repeated wire, about 370 ps, plus the skew between the
 levels. The top is given 700 ps, which leaves the partition 335 ps for its
 input buffer, the wire to the flip-flop and setup.
 
-The read commands start at the head-table macro. Its clock to output is
+The read slots start at the head-table macro. Its clock to output is
 218 ps, or 240 ps late with the 10% derate, and the wire from the head
 tables at the centre of the spine to the farthest partition pin adds about
 250 ps. The input delay is 500 ps, and its minimum is the early macro delay
-of 196 ps, rounded down to 190 ps.
+of 196 ps, rounded down to 190 ps. The read valids share the maximum of
+500 ps, but they are launched by a top register, so their minimum is the
+20 ps of every registered input.
 
 Outputs go to top registers, and the read returns of the west partitions
 must reach the east column through the lane merge within the cycle. That is
@@ -82,7 +85,8 @@ Ports                                             In max    In min    Out max   
 ``rst_n``, ``partition_id``                       700 ps    20 ps     ..        ..
 ``test_mode``, ``scan_en`` (``func``, ``bist``)   700 ps    20 ps     ..        ..
 ``test_mode``, ``scan_en`` (``shift``)            4,000 ps  20 ps     ..        ..
-``rd<l>_valid``, ``rd<l>_slot``                   500 ps    190 ps    ..        ..
+``rd<l>_slot``                                    500 ps    190 ps    ..        ..
+``rd<l>_valid``                                   500 ps    20 ps     ..        ..
 ``ret<l>_*``, ``free_valid``, ``free_entry``      ..        ..        800 ps    0 ps
 ``bist_done``, ``bist_fail``                      ..        ..        800 ps    0 ps
 ``scan_in``, ``scan_out`` (``func``, ``bist``)    700 ps    20 ps     700 ps    0 ps

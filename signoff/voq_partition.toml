@@ -53,10 +53,14 @@ sdc  = ["constraints/voq_partition/bist.sdc"]
 name      = ["wr*", "free_credit*", "bist_start", "rst_n", "partition_id*", "test_mode", "scan_en"]
 input_ns  = [0.020, 0.700]
 
-# Read commands from the head-table macros
+# Read slots from the head-table macros, read valids from top registers
 [[timing.port]]
-name      = ["rd*"]
+name      = ["rd*_slot*"]
 input_ns  = [0.190, 0.500]
+
+[[timing.port]]
+name      = ["rd*_valid"]
+input_ns  = [0.020, 0.500]
 
 [[timing.port]]
 name      = ["ret*", "free_valid*", "free_entry*", "bist_done", "bist_fail"]

@@ -43,10 +43,11 @@ set_input_delay {*}$outside -min 20  $registered_inputs
 set_input_delay {*}$outside -max $test_control_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min 20                  [get_ports {test_mode scan_en}]
 
-# Read commands launched by the head-table macros
+# Read commands: slot from the head-table macros, valid from a top register
 set read_commands [get_ports {rd*_valid rd*_slot*}]
 set_input_delay {*}$outside -max 500 $read_commands
-set_input_delay {*}$outside -min 190 $read_commands
+set_input_delay {*}$outside -min 190 [get_ports rd*_slot*]
+set_input_delay {*}$outside -min 20  [get_ports rd*_valid]
 
 # Read returns, tokens and BIST status to top registers
 set registered_outputs [get_ports {ret*_valid ret*_cell* ret*_desc* ret*_next* ret*_error* \
