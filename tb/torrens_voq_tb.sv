@@ -52,6 +52,10 @@ module torrens_voq_tb;
   localparam int  CONFIG_CYCLES = 64;
   localparam int  CONFIG_SLACK  = 8;
 
+  // OCCUPANCY before each ring reset of the status run, low enough that one
+  // port can add a cell every cycle for the whole run of reads
+  localparam int  OCCUPANCY_START = 1500;
+
   localparam real RING_PERIOD_NS = 8.0;
   localparam real TCK_PERIOD_NS  = 20.0;
   localparam int  RING_TIMEOUT   = 400;
@@ -570,6 +574,7 @@ module torrens_voq_tb;
   longint     ring_in_core_cycle;
   logic [7:0] ring_rx [$];
   int         ring_out_ready_pct;
+  longint     ring_byte_cycle [4];
 
   always @(posedge ring_clk) begin
     if (ring_rst_n) begin
@@ -627,6 +632,7 @@ module torrens_voq_tb;
         reply = 32'hx;
         return;
       end
+      ring_byte_cycle[b] = ring_in_core_cycle;
       if (b == 0) begin
         first_cycle = ring_in_core_cycle;
       end
@@ -1915,6 +1921,111 @@ module torrens_voq_tb;
     drain(400, "after the core reset that spans a ring reset");
   endtask
 
+  // Ring reset of a given length with OCCUPANCY rising by one cell a cycle,
+  // then two reads of OCCUPANCY. The first is offered 6 cycles after
+  // ring_in_ready rises, or with immediate set, already before the release.
+  task automatic ring_reset_then_read(input int edges, input bit immediate);
+    logic [31:0] reply;
+    logic [15:0] value;
+    longint      first_cycle;
+    longint      last_cycle;
+    longint      release_cycle;
+    longint      address_cycle;
+    longint      held_cycle;
+    string       when;
+    bit          recent;
+    bit          rising;
+    int          waited;
+
+    // Occupancy brought back to its start value
+    rising = expected_total < OCCUPANCY_START;
+    set_traffic(DEST_UNIFORM, rising ? 100 : 0);
+    set_lanes(rising ? 0 : 100);
+    waited = 0;
+    while (rising == (expected_total < OCCUPANCY_START) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // One port accepting every cycle with the lanes held
+    set_traffic(DEST_UNIFORM, 0);
+    offer_pct[0] = 100;
+    set_lanes(0);
+    wait_cycles(CONFIG_CYCLES + CONFIG_SLACK);
+
+    // Reset between ring clock edges, low for exactly edges rising edges
+    @(negedge ring_clk);
+    #(RING_PERIOD_NS * 0.15);
+    ring_rst_n = 1'b0;
+    repeat (edges) @(posedge ring_clk);
+    @(negedge ring_clk);
+    if (immediate) begin
+      ring_in_valid = 1'b1;
+      ring_in_data  = {OP_READ, 6'd0};
+    end
+    #(RING_PERIOD_NS * 0.2);
+    ring_rst_n = 1'b1;
+    release_cycle = cycle;
+    if (!immediate) begin
+      waited = 0;
+      while (!ring_in_ready && waited < RING_TIMEOUT) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(6);
+    end
+
+    for (int read = 0; read < 2; read++) begin
+      when = $sformatf("in read %0d after a ring reset of %0d ring_clk edges", read, edges);
+      if (immediate) begin
+        when = {when, " with the first read offered at release"};
+      end
+      ring_transfer({OP_READ, 6'd0, REG_OCCUPANCY, 16'h0000}, reply, first_cycle, last_cycle);
+      address_cycle = ring_byte_cycle[1];
+      value = reply[15:0];
+      if (reply[31:16] !== {OP_DONE, 6'd0, REG_OCCUPANCY}) begin
+        fail($sformatf("frame 0x%08h returned %s", reply, when));
+        return;
+      end
+
+      // Zero, or a count that the buffer held in the 64 cycles before the address byte
+      recent = value == 16'h0000;
+      for (longint c = address_cycle - CONFIG_CYCLES; c <= last_cycle && !recent; c++) begin
+        recent = occupancy_history[c % HISTORY] == longint'(value);
+      end
+      if (!recent) begin
+        held_cycle = -1;
+        for (longint c = address_cycle; c > address_cycle - HISTORY + 1 && held_cycle < 0; c--) begin
+          if (occupancy_history[c % HISTORY] == longint'(value)) begin
+            held_cycle = c;
+          end
+        end
+        fail($sformatf("OCCUPANCY is %0d %s, held %0d cycles before the address byte, expected 0 or %0d to %0d",
+                       value, when, held_cycle < 0 ? -1 : address_cycle - held_cycle,
+                       occupancy_history[(address_cycle - CONFIG_CYCLES) % HISTORY],
+                       occupancy_history[last_cycle % HISTORY]));
+      end
+      note($sformatf("OCCUPANCY is %0d %s, address byte taken %0d cycles after release",
+                     value, when, address_cycle - release_cycle));
+    end
+  endtask
+
+  // OCCUPANCY read in the first cycles after ring resets of several lengths
+  task automatic run_ring_reset_status();
+    watchdog_limit = cycle + 8000;
+    ring_reset_then_read(14, 1'b0);
+    ring_reset_then_read(3, 1'b0);
+    ring_reset_then_read(53, 1'b0);
+    ring_reset_then_read(14, 1'b1);
+
+    // Status follows the core again
+    set_traffic(DEST_UNIFORM, 0);
+    wait_cycles(CONFIG_CYCLES + CONFIG_SLACK);
+    ring_check(REG_OCCUPANCY, 16'(expected_total), "OCCUPANCY once the ring resets are over");
+    ring_check(REG_STATUS, 16'h0001, "STATUS once the ring resets are over");
+    drain(3000, "after the ring resets");
+  endtask
+
   // BIST runs with one faulty link word each, before any cell is written.
   // Every run writes each link memory BIST_WRITES times, and link memory k
   // takes its faulty writes at N + k*stride and L + k*stride, so a stride of
@@ -2170,6 +2281,83 @@ module torrens_voq_tb;
     wait_ports_ready(4'b1111, 300, "after the core reset that follows the stopped BIST");
     wait_cycles(300);
     drain(3000, "after BIST");
+  endtask
+
+  // BIST run with tck stopped from the request until the core is in reset,
+  // then BIST_STATUS read while rst_n holds the core
+  task automatic run_bist_tck_stopped();
+    logic [3:0]  status;
+    logic [3:0]  result;
+    logic [15:0] value;
+    longint      write_cycle;
+    longint      update_cycle;
+    bit          sampled;
+    watchdog_limit = cycle + 14000;
+    set_lanes(100);
+    set_traffic(DEST_UNIFORM, 50);
+    wait_cycles(200);
+
+    // Armed through the ring
+    ring_write(REG_BIST_ARM, 16'h0001, write_cycle);
+    wait_cycles(CONFIG_CYCLES + CONFIG_SLACK - int'(cycle - write_cycle));
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_ARMED] !== 1'b1 || value[STATUS_RUNNING] !== 1'b0) begin
+      fail($sformatf("STATUS is 0x%04h after BIST_ARM, expected armed and not running", value));
+    end
+
+    // Requested, then tck held low in Run-Test/Idle
+    tap_bist_start(update_cycle);
+    bist_request_cycle = update_cycle;
+    bist_ready_last    = update_cycle;
+    bist_valid_last    = update_cycle;
+    bist_pending       = 1'b1;
+    @(negedge tck);
+    tck_enable = 1'b0;
+    while (cycle < update_cycle + 8000) begin
+      wait_cycles(1);
+    end
+    note($sformatf("after the BIST request, ready was last high %0d cycles and lane valid %0d cycles later",
+                   bist_ready_last - update_cycle, bist_valid_last - update_cycle));
+    // Done, with fail where a memory failed
+    ring_read(REG_STATUS, value);
+    if (value !== 16'h0011 && value !== 16'h0031) begin
+      fail($sformatf("STATUS is 0x%04h 8000 cycles after a BIST request with tck stopped, expected 0x0011 or 0x0031",
+                     value));
+    end
+    result = {value[STATUS_FAIL], 3'b100};
+
+    // tck runs again 40 cycles into a core reset
+    assert_core_reset();
+    wait_cycles(40);
+    tck_enable = 1'b1;
+    repeat (6) tap_step(1'b0, 1'b0, sampled);
+    tap_instruction(IR_BIST_STATUS);
+    for (int scan = 0; scan < 4; scan++) begin
+      tap_bist_status(status);
+      if (status !== result) begin
+        fail($sformatf("BIST_STATUS scan %0d reads 0b%04b in reset after a BIST run with tck stopped, expected 0b%04b",
+                       scan, status, result));
+      end
+    end
+    ring_read(REG_STATUS, value);
+    if (value[STATUS_FAIL:STATUS_ARMED] !== result) begin
+      fail($sformatf("STATUS is 0x%04h with the core in reset after a BIST run, expected BIST bits 0b%04b",
+                     value, result));
+    end
+
+    // Ports reopen and take the cells offered at once
+    release_core_reset();
+    wait_ports_ready(4'b1111, 300, "after the core reset that ends the BIST run");
+    check_first_access("after the core reset that ends the BIST run");
+    wait_cycles(CONFIG_CYCLES + CONFIG_SLACK);
+    ring_check(REG_STATUS, 16'h0001, "STATUS after the core reset that ends the BIST run");
+    tap_bist_status(status);
+    if (status !== 4'b0000) begin
+      fail($sformatf("BIST_STATUS is 0b%04b after the core reset that ends the BIST run, expected 0b0000", status));
+    end
+    stop_ports();
+    send_every_queue(1, 400, "after the core reset that ends the BIST run");
+    drain(400, "after the core reset that ends the BIST run");
   endtask
 
   // Registers, frame forwarding, and OCCUPANCY under known traffic
@@ -2537,19 +2725,27 @@ module torrens_voq_tb;
     wait_ports_ready(4'b1111, 300, "after power-on reset");
 
     case (test_name)
-      "workload":     run_workload();
-      "order":        run_order();
-      "fill":         run_fill();
-      "hot_queue":    run_hot_queue();
-      "backpressure": run_backpressure();
-      "reset_core":   run_reset_core();
-      "reset_ring":   run_reset_ring();
-      "bist":         run_bist();
-      "status":       run_status();
-      "mixed":        run_mixed();
-      "link_error":   run_link_error();
-      "link_error_cell": run_link_error_cell();
-      default:        fail($sformatf("unknown run %s", test_name));
+      "workload":          run_workload();
+      "order":             run_order();
+      "fill":              run_fill();
+      "hot_queue":         run_hot_queue();
+      "backpressure":      run_backpressure();
+      "reset_core":        run_reset_core();
+      "reset_ring": begin
+        run_reset_ring();
+        run_ring_reset_status();
+      end
+      "bist": begin
+        run_bist();
+        run_bist_tck_stopped();
+      end
+      "status":            run_status();
+      "mixed":             run_mixed();
+      "link_error":        run_link_error();
+      "link_error_cell":   run_link_error_cell();
+      "bist_tck_stopped":  run_bist_tck_stopped();
+      "ring_reset_status": run_ring_reset_status();
+      default:             fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
   end

@@ -115,6 +115,12 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
+# trst_n also enters a core-clock synchronizer that restarts the BIST status
+# handshake. The TAP's flops and that synchronizer take trst_n within a core
+# period, so the tck side is in reset before the core side withdraws its
+# request, two core cycles after the synchronizer at the earliest.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks {clk tck}]
+
 # =============================================================================
 # Clock domain crossings
 # =============================================================================

@@ -51,7 +51,8 @@ module tap_controller (
   logic        tdo_q;
   logic        request_toggle_q;
   logic        tap_reset_q;
-  logic        tck_rst_n;
+  logic        core_tap_rst_n;
+  logic [3:0]  status_held_q;
   logic [3:0]  status_tck;
 
   // ==========================================================================
@@ -178,25 +179,39 @@ module tap_controller (
   // ==========================================================================
   // BIST status from the core
   // ==========================================================================
-  reset_synchronizer u_tck_reset_sync (
-    .clk       (tck),
+  reset_synchronizer u_core_tap_reset_sync (
+    .clk       (clk),
     .rst_in_n  (trst_n),
-    .rst_out_n (tck_rst_n)
+    .rst_out_n (core_tap_rst_n)
   );
 
-  // A core reset withdraws a request that the TAP side may take three tck
-  // cycles (56 core cycles) to see, hence the 64-cycle hold.
+  // Status held through a core reset
+  // The status is sent on during a core reset, so that a TAP whose tck was
+  // stopped still reads the value that the core held when the reset began.
+  always_ff @(posedge clk) begin
+    if (!core_tap_rst_n) begin
+      status_held_q <= 4'h0;
+    end else if (rst_n) begin
+      status_held_q <= bist_status;
+    end
+  end
+
+  // Only a TAP reset restarts the handshake. trst_n clears the tck side at
+  // once and the core side three core cycles later, so a request that the
+  // core side withdraws is never seen, however slow or stopped tck is. This
+  // holds for a trst_n pulse of four core cycles or more.
   word_crossing #(
     .WIDTH       (4),
     .RESET_VALUE (4'h0),
-    .HOLD_CYCLES (64)
+    .HOLD_CYCLES (0),
+    .NESTED      (1'b1)
   ) u_status_crossing (
     .source_clk        (clk),
-    .source_rst_n      (rst_n),
-    .source_data       (bist_status),
+    .source_rst_n      (core_tap_rst_n),
+    .source_data       (status_held_q),
     .source_launch     (),
     .destination_clk   (tck),
-    .destination_rst_n (tck_rst_n),
+    .destination_rst_n (trst_n),
     .destination_data  (status_tck),
     .destination_valid ()
   );

@@ -4,7 +4,8 @@
 module word_crossing #(
   parameter int               WIDTH       = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0,
-  parameter int               HOLD_CYCLES = 2
+  parameter int               HOLD_CYCLES = 2,
+  parameter bit               NESTED      = 1'b0
 ) (
   input  logic             source_clk,
   input  logic             source_rst_n,
@@ -55,9 +56,11 @@ module word_crossing #(
     end
   end
 
+  // The acknowledge is never reset, so that after a source reset the source
+  // sees where the far side really is.
   synchronizer u_acknowledge_sync (
     .clk      (source_clk),
-    .rst_n    (source_rst_n),
+    .rst_n    (1'b1),
     .data_in  (acknowledge_q),
     .data_out (acknowledge_sync)
   );
@@ -65,30 +68,62 @@ module word_crossing #(
   // ==========================================================================
   // Destination side
   // ==========================================================================
-  synchronizer u_request_sync (
-    .clk      (destination_clk),
-    .rst_n    (destination_rst_n),
-    .data_in  (request_q),
-    .data_out (request_sync)
-  );
-
-  // Any change of the request is a new word, so both sides recover after
-  // either one is reset alone. The paths from word_q to destination_data
-  // have no synchronizer and must be held to one destination period.
+  // Any change of the request is a new word. The paths from word_q to
+  // destination_data have no synchronizer and must be held to one destination
+  // period.
   assign capture = request_sync != acknowledge_q;
 
-  always_ff @(posedge destination_clk) begin
-    if (!destination_rst_n) begin
-      acknowledge_q     <= 1'b0;
-      destination_valid <= 1'b0;
-      destination_data  <= RESET_VALUE;
-    end else begin
-      acknowledge_q     <= request_sync;
-      destination_valid <= capture;
-      if (capture) begin
-        destination_data <= word_q;
+  generate
+    if (NESTED) begin : g_nested
+      // For a destination clock that may stop during its reset. The reset is
+      // asynchronous and clears the request synchronizer, and the source reset
+      // must lie inside it, so that a withdrawn request is never seen here.
+      synchronizer #(
+        .ASYNC_RESET (1'b1)
+      ) u_request_sync (
+        .clk      (destination_clk),
+        .rst_n    (destination_rst_n),
+        .data_in  (request_q),
+        .data_out (request_sync)
+      );
+
+      always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+        if (!destination_rst_n) begin
+          acknowledge_q     <= 1'b0;
+          destination_valid <= 1'b0;
+          destination_data  <= RESET_VALUE;
+        end else begin
+          acknowledge_q     <= request_sync;
+          destination_valid <= capture;
+          if (capture) begin
+            destination_data <= word_q;
+          end
+        end
+      end
+    end else begin : g_follow
+      // A request that is pending while the destination is in reset is
+      // acknowledged without taking its word, so the first word taken after
+      // the release was launched after it.
+      synchronizer u_request_sync (
+        .clk      (destination_clk),
+        .rst_n    (1'b1),
+        .data_in  (request_q),
+        .data_out (request_sync)
+      );
+
+      always_ff @(posedge destination_clk) begin
+        acknowledge_q <= request_sync;
+        if (!destination_rst_n) begin
+          destination_valid <= 1'b0;
+          destination_data  <= RESET_VALUE;
+        end else begin
+          destination_valid <= capture;
+          if (capture) begin
+            destination_data <= word_q;
+          end
+        end
       end
     end
-  end
+  endgenerate
 
 endmodule
