@@ -61,8 +61,8 @@ are 1. Ready never depends on valid in the same cycle. ``in<p>_ready`` and
 ``lane<l>_valid`` change only just after a rising edge of ``clk``.
 
 Once ``lane<l>_valid`` is 1 it stays 1, with ``lane<l>_cell`` and
-``lane<l>_desc`` unchanged, until the transfer. A core reset is the only
-exception. The fabric may hold ``lane<l>_ready`` at 0 for any time, and no cell
+``lane<l>_desc`` unchanged, until the transfer. A core reset and an accepted
+BIST request are the only exceptions. The fabric may hold ``lane<l>_ready`` at 0 for any time, and no cell
 is lost.
 
 3 Cells and Queues
@@ -106,10 +106,12 @@ cells per cycle, and the port's ready falls as the buffer fills.
 
 When the banks are full, ``in<p>_ready`` is 0 on every port until cells leave.
 No port can hold back another when it is idle, so the full capacity can be
-reached from any single port. A port that offered no cell in the last cycle
-and holds a free entry of a bank that has no other free entry left hands it
-to a port that is waiting for one. It holds ``in<p>_ready`` at 0 for one
-cycle before each such hand-over, and only while another port is waiting.
+reached from any single port. A port that offered a cell at the last edge
+without holding a free entry is waiting. A port whose enable is 0 offers no
+cell. A port that offered no cell in the last cycle and holds a free entry of
+a bank that has no other free entry left hands it to a port that is waiting
+for one. It holds ``in<p>_ready`` at 0 for one cycle before each such
+hand-over, and only in the cycle after another port was waiting.
 
 4 Requests That Meet
 ====================
@@ -169,9 +171,13 @@ ring_rst_n  Configuration registers return to their defaults, and the core takes
             ``ring_in_ready`` and ``ring_out_valid`` are 0 while the node is in reset.
             Cell traffic continues
 trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected, asynchronously and
-            with ``tck`` stopped. A BIST run in progress stops, and the ports stay closed
-            until the next core reset. Cell traffic in functional mode is not affected
+            with ``tck`` stopped. ``trst_n`` must stay low for at least four ``clk``
+            cycles. A BIST run in progress stops, and the ports stay closed until the next
+            core reset. Cell traffic in functional mode is not affected
 ==========  ================================================================================
+
+At power-up, ``rst_n`` is released only after ``ring_clk`` has sampled
+``ring_rst_n`` low at four rising edges.
 
 6 Register Ring
 ===============
@@ -181,8 +187,11 @@ trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected, asynchrono
 
 The ring carries frames of four bytes. A node counts bytes from its reset, so
 a frame begins with the first byte after the ring reset. Each byte moves under
-valid and ready. The node forwards every byte downstream after a delay of a
-few cycles, and acts on the frames addressed to it.
+valid and ready. The node forwards every byte downstream one cycle after it
+accepts it, unless the downstream node holds ``ring_out_ready`` at 0, and
+acts on the frames addressed to it. Once valid is 1, the byte is held
+unchanged until it is taken, at ``ring_in`` and ``ring_out`` alike, except
+across a ring reset.
 
 The frame layout is given in the following table.
 
@@ -196,7 +205,8 @@ Byte    Content
 ======  ======================================================================
 
 The operations are 01 (read), 10 (write) and 11 (done). A node forwards a
-frame whose hop count is not zero with the count lowered by one. A frame of
+read or write frame whose hop count is not zero with the count lowered by
+one. A frame of
 operation 01 or 10 whose hop count is zero is for this node. A write updates
 the register, and a read replaces bytes 2 and 3 with the register's value. The
 node then forwards the frame with operation 11 and hop count zero. Frames of
@@ -212,12 +222,19 @@ The registers are 16 bits wide and are listed in the following table.
 Addr     Name            Access  Reset    Function
 =======  ==============  ======  =======  =============================================
 0x00     ID              RO      0x7603   [15:4] 0x760, [3:0] BANKS_PER_PARTITION
-0x01     CONTROL         RW      0x000F   [3:0] ingress port enable, one bit a port
-0x02     HASH_SEED       RW      0x0000   [7:0] seed of the bank hash
-0x03     BIST_ARM        WO      \-       Writing 1 to bit 0 arms BIST in the core
+0x01     CONTROL         RW      0x000F   [3:0] ingress port enable, one bit a port,
+                                          [15:4] read 0
+0x02     HASH_SEED       RW      0x0000   [7:0] seed of the bank hash, [15:8] read 0
+0x03     BIST_ARM        WO      \-       Writing 1 to bit 0 arms BIST in the core.
+                                          Reads 0
 0x08     STATUS          RO      \-       [0] initialized, [1] fatal, [2] BIST armed,
-                                          [3] BIST running, [4] BIST done, [5] BIST fail
-0x09     OCCUPANCY       RO      \-       Cells accepted and not yet delivered
+                                          [3] BIST running, [4] BIST done, [5] BIST fail.
+                                          Initialized is 1 from the end of the
+                                          initialization sweep until the next core
+                                          reset, also during and after a BIST run
+0x09     OCCUPANCY       RO      \-       Cells accepted and not yet delivered. A cell
+                                          is counted from its acceptance until one
+                                          cycle after its delivery
 0x0A     PARITY_ERRORS   RO      \-       Payload parity errors, saturating
 =======  ==============  ======  =======  =============================================
 
@@ -228,11 +245,13 @@ core takes the new word. The status registers cross
 back the same way, so a read returns a value at most 64 core cycles old.
 A ring reset sets STATUS, OCCUPANCY and PARITY_ERRORS to 0x0000, and they
 keep that value until the core, once out of reset, sends its next status
-word. While ``rst_n`` holds the core in reset, STATUS, OCCUPANCY,
-PARITY_ERRORS and the TAP's BIST_STATUS keep the last values that the core
-sent, so the result of a BIST run can still be read. Only a ring reset
-(status registers) or a TAP reset (BIST_STATUS) clears them in that time.
-After release they follow the core again.
+word. While ``rst_n`` holds the core in reset, STATUS, OCCUPANCY and
+PARITY_ERRORS keep the last values that the core sent, and the TAP's
+BIST_STATUS shows the BIST status that the core held when the reset began,
+so the result of a BIST run can still be read, also after ``tck`` was
+stopped during the run. Only a ring reset (status registers) or a TAP reset
+(BIST_STATUS) clears them in that time. Within 64 core cycles after release
+they follow the core again.
 BIST_ARM sets a core-domain flag that a core reset and the end of a BIST run
 clear.
 
@@ -253,8 +272,11 @@ Code    Name          DR      Function
 other   BYPASS        1       As BYPASS
 ======  ============  ======  ========================================================
 
-The TAP acts on Update-IR and Update-DR at the rising edge of ``tck``, and
-``tdo`` is 0 outside the Shift-IR and Shift-DR states.
+The TAP acts on Update-IR and Update-DR at the rising edge of ``tck`` that
+leaves the update state, and ``tdo`` is 0 outside the Shift-IR and Shift-DR
+states. Capture-DR of BIST_STATUS returns a status at most six ``tck`` cycles
+old, once ``tck`` has run for six cycles after it was last stopped. Before
+that it can return the status from before the stop.
 
 A BIST run tests all 44 memories with a March C- algorithm at the core clock.
 It starts only while BIST is armed (register BIST_ARM). Software must write
@@ -268,4 +290,6 @@ run is in progress or done is ignored, so a second run needs a core reset.
 Every BIST run must be followed by a core reset before traffic resumes.
 
 A TAP reset during a run stops it. BIST_STATUS then reads 0000 and the ports
-stay closed until the next core reset.
+stay closed until the next core reset. A TAP reset at the Update-DR of a
+BIST_START either prevents the run, and traffic continues, or stops it, and
+the ports stay closed until the next core reset.
