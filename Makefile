@@ -92,7 +92,18 @@ signoff: partition-finish top-finish
 	status=0; \
 	$(SIGNOFF) run signoff/voq_partition.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/torrens_voq.toml -j $(JOBS) || status=1; \
-	$(MAKE) fourstate scan-shift-final flat-timing ir-maps || status=1; \
+	$(MAKE) fourstate scan-shift-final flat-timing ir-maps slvt-share top-views || status=1; \
+	exit $$status
+
+# SLVT share of each level's final database against the 35% ceiling. The
+# top's count leaves out the partitions, which are blocks there.
+.PHONY: slvt-share
+slvt-share: $(PARTITION_WORK)/finish.done $(TOP_WORK)/finish.done
+	status=0; \
+	for database in $(PARTITION_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
+	  echo "$$database"; \
+	  tests/metrics/cell_metrics.sh $$database slvt_share || status=1; \
+	done; \
 	exit $$status
 
 # Flat timing of the whole hierarchy from both levels' final netlists and

@@ -46,7 +46,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # =============================================================================
 # Each corner is written in a session of its own. The LEF comes with the slow
 # view.
-ABSTRACT_INPUTS = $(PARTITION_VIEW_ODB) flow/torrens_voq/partition_abstract.tcl \
+PARTITION_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+ABSTRACT_INPUTS = $(PARTITION_VIEW_ODB) flow/common/block_views.tcl \
                   $(sort $(wildcard constraints/voq_partition/*.sdc))
 
 $(PARTITION_ABSTRACT)/abstract.hash: $(PARTITION_VIEW_DONE) FORCE
@@ -54,10 +56,10 @@ $(PARTITION_ABSTRACT)/abstract.hash: $(PARTITION_VIEW_DONE) FORCE
 
 $(PARTITION_ABSTRACT)/abstract.done: $(PARTITION_ABSTRACT)/abstract.hash
 	for corner in slow typical fast; do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_CORNER=$$corner \
-	  ABSTRACT_DIR=$(PARTITION_ABSTRACT) PARTITION_ODB=$(PARTITION_VIEW_ODB) VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
-	  PARTITION_SDC=constraints/voq_partition/func.sdc \
-	  openroad -exit -no_splash -threads 4 flow/torrens_voq/partition_abstract.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DESIGN=voq_partition VIEW_CORNER=$$corner \
+	  VIEW_DIR=$(PARTITION_ABSTRACT) VIEW_ODB=$(PARTITION_VIEW_ODB) VIEW_STAGE=$(PARTITION_VIEW_STAGE) \
+	  VIEW_SDC=constraints/voq_partition/func.sdc VIEW_LIBS="$(PARTITION_MACRO_LIBS)" \
+	  openroad -exit -no_splash -threads 4 flow/common/block_views.tcl \
 	    > $(PARTITION_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 	touch $@
@@ -247,3 +249,46 @@ top-layout-picture: $(TOP_WORK)/finish.done
 	klayout -zz -r flow/common/layout_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd layers=20,30,40,50,60,70 \
 	  -rd png=runs/torrens_voq_route.png
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# LEF and Liberty of the routed top for chip integration, one session a
+# corner, and the SDC of each mode, beside the GDS, netlist and SPEF in
+# $(TOP_RESULTS). The views of the placed top serve as a check of the script
+# (TOP_VIEW_STAGE=place).
+TOP_VIEW_STAGE ?= final
+TOP_VIEWS_DIR   = $(TOP_WORK)/views_$(TOP_VIEW_STAGE)
+TOP_VIEW_ODB    = $(TOP_RESULTS)/$(if $(filter place,$(TOP_VIEW_STAGE)),3_place,6_final).odb
+TOP_VIEW_DONE   = $(TOP_WORK)/$(if $(filter place,$(TOP_VIEW_STAGE)),place,finish).done
+TOP_VIEW_INPUTS = $(TOP_VIEW_ODB) flow/common/block_views.tcl $(sort $(wildcard constraints/torrens_voq/*.sdc)) \
+                  $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
+TOP_VIEW_ENV    = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DESIGN=torrens_voq \
+                  VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_ODB=$(TOP_VIEW_ODB) VIEW_STAGE=$(TOP_VIEW_STAGE)
+REGFILE_LIB     = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+$(TOP_VIEWS_DIR)/views.hash: $(TOP_VIEW_DONE) FORCE
+	$(call content_hash,$(TOP_VIEW_INPUTS))
+
+$(TOP_VIEWS_DIR)/views.done: $(TOP_VIEWS_DIR)/views.hash
+	for corner in slow fast; do \
+	  lib=$$([ $$corner = slow ] && echo $(PARTITION_SLOW_LIB) || echo $(PARTITION_FAST_LIB)); \
+	  $(TOP_VIEW_ENV) VIEW_CORNER=$$corner VIEW_SDC=constraints/torrens_voq/func.sdc \
+	  VIEW_LIBS="$(REGFILE_LIB) $$lib" \
+	  openroad -exit -no_splash -threads 4 flow/common/block_views.tcl \
+	    > $(TOP_VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift bist; do \
+	  $(TOP_VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=constraints/torrens_voq/$$mode.sdc \
+	  VIEW_LIBS="$(REGFILE_LIB) $(PARTITION_SLOW_LIB)" \
+	  openroad -exit -no_splash -threads 4 flow/common/block_views.tcl \
+	    > $(TOP_VIEWS_DIR)/$$mode.log 2>&1 || exit 1; \
+	done
+	for view in torrens_voq.lef torrens_voq_slow.lib torrens_voq_fast.lib \
+	            torrens_voq_func.sdc torrens_voq_shift.sdc torrens_voq_bist.sdc; do \
+	  test -s $(TOP_VIEWS_DIR)/$$view || { echo "top-views: $$view not written"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS_DIR)/views.done

@@ -1,18 +1,22 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# cell_metrics.sh : utilization and SLVT share of a partition database
+# cell_metrics.sh : utilization and SLVT share of a database
 # -----------------------------------------------------------------------------
-# Usage: tests/metrics/cell_metrics.sh DATABASE
+# Usage: tests/metrics/cell_metrics.sh DATABASE [METRIC ...]
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
-[ $# -eq 1 ] || { echo "usage: cell_metrics.sh DATABASE"; echo "FAIL metrics: no database given"; exit 1; }
+[ $# -ge 1 ] || { echo "usage: cell_metrics.sh DATABASE [METRIC ...]"; echo "FAIL metrics: no database given"; exit 1; }
 database=$1
+shift
+metrics=("$@")
+[ ${#metrics[@]} -gt 0 ] || metrics=(utilization slvt_share)
 status=0
 
 # OpenROAD aborts on a damaged database before Python can report it, so the
 # exit status is turned into a verdict here.
-for metric in utilization slvt_share; do
+for metric in "${metrics[@]}"; do
+  [ -f "$here/$metric.py" ] || { echo "FAIL metrics: no metric named $metric"; status=1; continue; }
   output=$(openroad -python -exit "$here/$metric.py" "$database" 2>&1)
   code=$?
   echo "$output" | grep -E "^($metric|row density|left out|PASS $metric|FAIL $metric)"

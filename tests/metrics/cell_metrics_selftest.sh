@@ -17,7 +17,8 @@ expect_fail() {
   local name=$1
   local input=$2
   local pattern=$3
-  "$here/cell_metrics.sh" "$input" > "$out_dir/$name.log" 2>&1
+  shift 3
+  "$here/cell_metrics.sh" "$input" "$@" > "$out_dir/$name.log" 2>&1
   local status=$?
   if [ $status -ne 0 ] && grep -q -E "$pattern" "$out_dir/$name.log"; then
     echo "selftest $name: rejected ($(grep -m1 -E "$pattern" "$out_dir/$name.log"))"
@@ -53,6 +54,8 @@ expect_fail missing   "$out_dir/missing.odb"   "^FAIL utilization: no database"
 expect_fail truncated "$out_dir/truncated.odb" "^FAIL slvt_share: (openroad ended|cannot read)"
 expect_fail all_slvt  "$out_dir/all_slvt.odb"  "^FAIL slvt_share: .* above the 35% ceiling"
 expect_fail wide_core "$out_dir/wide_core.odb" "^FAIL utilization: .* is not within"
+expect_fail all_slvt_alone "$out_dir/all_slvt.odb" "^FAIL slvt_share: .* above the 35% ceiling" slvt_share
+expect_fail unknown_metric "$database" "^FAIL metrics: no metric named slvt" slvt
 
 if [ $failures -eq 0 ]; then
   echo "METRICS SELFTEST PASS"

@@ -1,9 +1,11 @@
 # -----------------------------------------------------------------------------
-# partition_abstract.tcl : one-corner Liberty view and LEF of voq_partition
+# block_views.tcl : one-corner Liberty, LEF and SDC views of a block
 # -----------------------------------------------------------------------------
 set platform $::env(PLATFORM_DIR)
+set design   $::env(VIEW_DESIGN)
 set corner   $::env(VIEW_CORNER)
-set output   $::env(ABSTRACT_DIR)
+set output   $::env(VIEW_DIR)
+set mode     [expr { [info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "" }]
 
 # =============================================================================
 # Libraries of the corner
@@ -17,49 +19,59 @@ foreach vt {L R SL} {
   }
 }
 
-# The SRAMs have a typical view only, which stands for every corner.
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+# Macros and hardened blocks of the corner. The SRAMs have a typical view
+# only, which stands for every corner.
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
 
-read_db $::env(PARTITION_ODB)
+read_db $::env(VIEW_ODB)
 
 # =============================================================================
 # Constraints and parasitics
 # =============================================================================
 # write_timing_model adds the clock port's driving cell to every arc, about
-# 25 ps, which makes hold at the top look better than flat timing. The
-# functional constraints are therefore read with the driving cell kept off clk.
-rename set_driving_cell set_driving_cell_on_ports
-proc set_driving_cell { args } {
-  set ports {}
-  foreach port [lindex $args end] {
-    if { [get_name $port] ne "clk" } {
-      lappend ports $port
+# 25 ps, which makes hold at the top look better than flat timing. For the
+# Liberty views the constraints are therefore read with the driving cell kept
+# off clk. A mode's SDC is written as the mode states it.
+if { $mode eq "" } {
+  rename set_driving_cell set_driving_cell_on_ports
+  proc set_driving_cell { args } {
+    set ports {}
+    foreach port [lindex $args end] {
+      if { [get_name $port] ne "clk" } {
+        lappend ports $port
+      }
     }
+    set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
   }
-  set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
 }
 set ::clock_tree_built [expr { $::env(VIEW_STAGE) ne "place" }]
-read_sdc $::env(PARTITION_SDC)
+read_sdc $::env(VIEW_SDC)
 
 source $platform/setRC.tcl
 if { $::env(VIEW_STAGE) eq "place" } {
-  # The placed partition has no clock tree yet. Its clock wires get no
+  # The placed block has no clock tree yet. Its clock wires get no
   # resistance or capacitance, so registers on the ungated clock are clocked
   # at the clk pin as with an ideal clock, rather than through one unbuffered
   # 3,000-pin net. Registers behind clock gates keep the gates' delay.
   set_wire_rc -clock -resistance 0 -capacitance 0
   estimate_parasitics -placement
+} elseif { $mode ne "" } {
+  # A mode's SDC is written from the parasitics of the slow view's session,
+  # so that its port delays follow the routed clock arrivals.
+  set_propagated_clock [all_clocks]
+  read_spef $output/${design}_slow.spef
 } else {
-  # The routed partition is extracted with the platform's rules. The timer
+  # The routed block is extracted with the platform's rules. The timer
   # sees extracted parasitics only once they are read back as SPEF: views
   # written straight after extraction had no wire in any arc (28,949 drivers
   # unannotated, clk to ret1_cell[32] 286 ps against 437 ps with the SPEF).
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $output/voq_partition_$corner.spef
-  read_spef $output/voq_partition_$corner.spef
+  write_spef $output/${design}_$corner.spef
+  read_spef $output/${design}_$corner.spef
 
   # Every driver with a load must have its wire. The placed view is left out,
   # because its clock nets are ideal on purpose.
@@ -67,7 +79,7 @@ if { $::env(VIEW_STAGE) eq "place" } {
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if { ![regexp {Found (\d+) unannotated drivers} $annotation -> listed] } {
-    error "partition_abstract: report_parasitic_annotation gave no count"
+    error "block_views: report_parasitic_annotation gave no count"
   }
   set unannotated {}
   foreach line [split $annotation \n] {
@@ -84,21 +96,26 @@ if { $::env(VIEW_STAGE) eq "place" } {
     }
   }
   if { [llength $unannotated] > 0 } {
-    error "partition_abstract: [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+    error "block_views: [llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
   }
-  puts "partition_abstract: $listed drivers without parasitics, none of them loaded"
+  puts "block_views: $listed drivers without parasitics, none of them loaded"
 }
 
 # =============================================================================
 # Views
 # =============================================================================
-write_timing_model -library_name voq_partition_$corner -cell_name voq_partition \
-  $output/voq_partition_$corner.lib
+if { $mode ne "" } {
+  write_sdc -no_timestamp $output/${design}_$mode.sdc
+  exit
+}
 
-# The placed partition has no signal wires yet, so every layer that it uses
-# is blocked over its whole area.
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $output/${design}_$corner.lib
+
+# The placed block has no signal wires yet, so every layer that it uses is
+# blocked over its whole area.
 if { $corner eq "slow" && $::env(VIEW_STAGE) eq "place" } {
-  write_abstract_lef -bloat_occupied_layers $output/voq_partition.lef
+  write_abstract_lef -bloat_occupied_layers $output/$design.lef
 } elseif { $corner eq "slow" } {
-  write_abstract_lef $output/voq_partition.lef
+  write_abstract_lef $output/$design.lef
 }
