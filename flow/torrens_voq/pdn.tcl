@@ -54,7 +54,17 @@ add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.08 0.08}
 # =============================================================================
 # Queue tables
 # =============================================================================
-# The register files carry their supply on M4 stripes, which the M5 straps cross.
+# A grid of connects alone leaves the core straps over the register files,
+# and only one or two M5 straps a net then land on their M4 supply stripes.
+# Each register file gets its own straps instead, which replace the core's M5
+# to M7 over it and its halo and join the core at the M8 straps. The halo
+# stays clear of M5 to M7, so that the pins on the M4 edge keep their access.
 define_pdn_grid -name table -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe  -grid table -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 1.300
+add_pdn_stripe  -grid table -layer M6 -width 0.288 -spacing 0.096 -pitch 3.072 -offset 0.600
+add_pdn_stripe  -grid table -layer M7 -width 0.288 -spacing 0.800 -pitch 2.176 -offset 1.000
 add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
+add_pdn_connect -grid table -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid table -layers {M7 M8} -cut_pitch {0.08 0.08}
