@@ -16,8 +16,9 @@ descriptor, and ready and valid must follow the reset and BIST rules of its
 section 5. The partition is tested where it stands, inside the top. The twelve
 runs that the sign-off command executes are fixed in ``design.json``. They are
 listed below with their simulation times on RTL ``8b44ed8``, whose top differs
-from the present one only in the BIST select of the tables. The time of the
-``bist`` run is that of its present form on the present RTL.
+from the present one only in the BIST select of the tables. The times of the
+``reset_ring`` and ``bist`` runs are those of their present form on RTL
+``cb27880``.
 
 ==================  ========  ===============================================
 Run                 Time (s)  Covers
@@ -30,9 +31,13 @@ hot_queue           0.55      One queue, the ceiling of one cell in 8 cycles
 backpressure        0.39      Lanes that hold ready low
 reset_core          3.60      Core resets in traffic, 128 of them sampled low
                               at a single edge, first access after each
-reset_ring          0.20      Ring reset alone in traffic
-bist                11.46     BIST in traffic, and 24 BIST runs with one
-                              faulty link word each (section 4)
+reset_ring          0.51      Ring reset alone in traffic, and OCCUPANCY
+                              read at once after ring resets of 3, 14 and
+                              53 ring_clk edges
+bist                11.36     BIST in traffic, 24 BIST runs with one faulty
+                              link word each (section 4), and a run with tck
+                              stopped whose BIST_STATUS is read during the
+                              core reset that ends it
 status              0.35      Status registers across each reset
 mixed               0.52      Configuration writes in traffic
 link_error          0.24      Link parity error, fatal state
@@ -45,10 +50,10 @@ link_error_cell     0.58      Payload parity error count
 The sign-off command measures line and branch coverage of the RTL over the
 twelve runs and draws mutants from the synthesized netlist, 30 from all logic
 and 20 from control logic. The figures are given in the following table. The
-top's figures are those of RTL ``18c87c1`` with the present testbench
+top's figures are those of RTL ``cb27880`` with its testbench
 (``signoff run signoff/torrens_voq.toml --only
 lock,design,bench,coverage,mutants``), whose survivors were mutants 2, 9
-and 27, and
+and 27, the same changes and figures as on RTL ``18c87c1``, and
 the partition's those of its sign-off run on run 11 (``signoff run
 signoff/voq_partition.toml --record``, flow of ``8126db7``), whose bench
 includes the present ``bist`` run (section 4). Its survivors were mutants
