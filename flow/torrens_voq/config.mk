@@ -117,7 +117,7 @@ export VOQ_SCAN_EXCLUDED_CLOCKS = tck
 # The resets and their synchronizers' first stages are bounded by
 # set_max_delay alone, and the SE pins sit behind the false path from scan_en.
 export VOQ_UNCONSTRAINED_PINS = rst_n ring_rst_n trst_n */SE u_core_reset.stage?0?* \
-                                u_ring_reset.stage?0?* u_tap_controller.u_tck_reset_sync.stage?0?* \
+                                u_ring_reset.stage?0?* u_tap_controller.u_core_tap_reset_sync.stage?0?* \
                                 g_port_gate?*?.u_reset.stage?0?* g_lane_gate?*?.u_reset.stage?0?*
 
 # =============================================================================
