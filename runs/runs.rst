@@ -62,6 +62,7 @@ torrens_voq, run 15       3       routed         -104.6    \-       -6.6    0   
 torrens_voq, run 15       3       ECO, GDS       -66.6     -341.6   -5.8    0         59      see record
 torrens_voq, trial 16e    3       global route   +0.05     0        +5.0    0         \-      see record
 torrens_voq, run 16       3       global route   +0.20     0        +5.0    0         \-      see record
+voq_partition, run 13     3       GDS            +16.98    0        0 viol  0         0       see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs

@@ -583,7 +583,69 @@ The survivors are again mutants 23, 101 and 106. Run 12's three views
 (``build/voq_partition/abstract_final``) are written with the extracted
 parasitics, and the top's run 15 is built on them.
 
-14 Open Items
+14 Run 13: Read Valid Hold Budget
+=================================
+
+The partition's SDC and sign-off port entry gave ``rd<l>_valid`` the 190 ps
+minimum input delay of the head-table macro's read data, although the top
+launches it from the register ``command_valid`` (29 ps clock to output at
+FF). About 160 ps of hold margin that the four valid pins counted on did
+not exist. ``c0fbe1d`` gives ``rd*_valid`` the 20 ps minimum of every
+registered input and keeps 190 ps for ``rd*_slot``. The machine was new
+again, so run 13 rebuilt the partition from RTL (``make partition-finish``
+at ``c0fbe1d`` with the top's status crossings of ``cb27880``, which the
+partition does not use, 8 threads). It took 62 minutes.
+
+The stages are given in the following table.
+
+=====================  ==========  ============================================
+Stage                  Time        Result
+=====================  ==========  ============================================
+Synthesis              1 min       19,643 cells (md5 ``01ce8c8b``)
+Floorplan and grid     2 min       core 189.378 x 135.270 um (frozen)
+Placement              7 min       2 chains of 1,727 and 1,726 flops, WNS
+                                   +40.5 ps, 54.2% utilization
+Clock tree and repair  3.5 min     3,338 hold buffers, WNS +31.5 ps, hold
+                                   +15.9 ps
+Global route           5.5 min     no overflow, 353 more hold buffers, WNS
+                                   +25.6 ps
+Detailed route         34 min      14,674, 3,446, 3,057, 145, 3, then 0
+ECO                    1 min       1 setup, 3 hold and 1 slew swaps
+Final report and GDS   2.5 min     WNS +16.98 ps, TNS 0
+=====================  ==========  ============================================
+
+The ECO stage's own report::
+
+  [INFO FLW-0960] eco after  slow  setup WNS    16.98  hold WNS    14.73
+  [INFO FLW-0960] eco after  fast  setup WNS   135.32  hold WNS    10.71
+
+``signoff run signoff/voq_partition.toml -j 3`` on run 13 took 35 minutes::
+
+  SIGNOFF PASS voq_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures against run 12 are given in the following table.
+
+==================================  ====================  ====================
+Item                                Run 12                Run 13
+==================================  ====================  ====================
+Setup slack, SS, func and bist      +14.3 ps              +14.6 ps
+Hold slack, FF, every mode          +8.2 ps               +8.7 ps
+Routing violations                  0                     0
+Static drop                         0.25% (1.74 mV)       0.31% (2.16 mV)
+Power at the peak workload          40.5 mW               40.2 mW
+Clock skew                          39 ps                 45 ps
+Clock arrival at SS                 232 ps                230 ps
+Routed utilization                  55.6%                 55.7%
+SLVT share of the routed cells      20.9%                 10.7%
+Mutants, all and control            29/30, 18/20          29/30, 18/20
+==================================  ====================  ====================
+
+The SLVT shares come from ``tests/metrics/cell_metrics.sh`` (12.3% placed,
+10.7% routed). Run 13's views in ``build/voq_partition/abstract_final`` are
+written by ``flow/common/block_views.tcl``, and the top's run 17 is built
+on them.
+
+15 Open Items
 ==============
 
 * Run 8's chains (1,789 and 1,664 flops) broke the project's own balance
