@@ -92,9 +92,14 @@ reason = "IEEE 1149.1 test reset, asynchronous by definition and released with T
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_register_ring.u_config_crossing.request_q", "u_register_ring.u_config_crossing.acknowledge_q",
-          "u_register_ring.u_status_crossing.request_q", "u_register_ring.u_status_crossing.acknowledge_q",
-          "u_tap_controller.u_status_crossing.request_q", "u_tap_controller.u_status_crossing.acknowledge_q"]
+# Synthesis names each request register after the synchronizer input that
+# it drives.
+from   = ["u_register_ring.u_config_crossing.g_follow.u_request_sync.data_in",
+          "u_register_ring.u_config_crossing.acknowledge_q",
+          "u_register_ring.u_status_crossing.g_follow.u_request_sync.data_in",
+          "u_register_ring.u_status_crossing.acknowledge_q",
+          "u_tap_controller.u_status_crossing.g_nested.u_request_sync.data_in",
+          "u_tap_controller.u_status_crossing.acknowledge_q"]
 reason = "request and acknowledge toggles of the word handshakes between ring_clk, tck and clk"
 
 [[crossing]]
