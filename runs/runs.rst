@@ -63,6 +63,8 @@ torrens_voq, run 15       3       ECO, GDS       -66.6     -341.6   -5.8    0   
 torrens_voq, trial 16e    3       global route   +0.05     0        +5.0    0         \-      see record
 torrens_voq, run 16       3       global route   +0.20     0        +5.0    0         \-      see record
 voq_partition, run 13     3       GDS            +16.98    0        0 viol  0         0       see record
+torrens_voq, run 17       3       clock tree     -41.3     -73.3    -33.8   \-        \-      see record
+torrens_voq, run 17       3       global route   -23.5     -23.5    -11.6   0         \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs

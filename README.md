@@ -8,84 +8,72 @@ two-iteration request-grant matching picks conflict-free bank reads for four
 departure lanes every cycle. The implementation is ASAP7 with
 OpenROAD-flow-scripts.
 
-![Routed partition voq_partition, run 12](runs/voq_partition_route.png)
+![Routed partition voq_partition, run 13](runs/voq_partition_route.png)
 
-The picture shows the signal wiring (M2 to M6) of the routed partition, run 12
+The picture shows the signal wiring (M2 to M6) of the routed partition, run 13
 of `runs/voq_partition_route.rst`: nine SRAMs in one row along the far edge
 with their pin channels, the logic band below them, and every pin on the
 south edge, which faces the top's spine.
 
 ## Status
 
-The partition is signed off: `signoff` ends with `SIGNOFF PASS` on run 12
-(28 checks, last run on the GDS rewritten at `302ff67`). Run 12 rebuilt it
-from RTL with the flow of `616dc21` in 49 minutes (placed at +31.4 ps,
-routed without a violation), and its ECO stage, which swaps Vt on the
-routed database, took setup from -0.03 ps to +15.6 ps.
+The partition is signed off: `signoff` ends with `SIGNOFF PASS` on run 13
+(28 checks), which rebuilt it from RTL at `c0fbe1d` in 62 minutes with the
+read valids' 20 ps hold budget (placed at +40.5 ps, routed without a
+violation, +16.98 ps after its ECO stage).
 
-The RTL froze at `18c87c1` (`doc/specification.rst`, section 11), and the
-floorplans keep the outlines derived from its netlists: partition die
-191.538 x 137.430 um, top die 445.770 x 423.360 um.
+The RTL froze at `18c87c1` (`doc/specification.rst`, section 11). Since then
+it has changed once, at `cb27880`, to keep the status words fresh across
+resets and a stopped `tck`, with two failing cases in the testbench as its
+reason. The floorplans keep the outlines derived from the frozen netlists:
+partition die 191.538 x 137.430 um, top die 445.770 x 423.360 um.
 
-The top is not signed off. Run 15 (flow of `82793fe`, route stage of
-`556d215`, ECO stage of `302ff67`) is the first top with a GDS, built on the
-views of partition run 12. Its detailed route stops after iteration 7 with
-59 router violations (26 of them shorts) and no antenna violation. The ECO
-stage took setup at SS from -104.6 ps to -66.6 ps and hold from -6.6 ps to
--4.9 ps. Its `signoff` run passes bench, structure, equivalence, RTL
-match, coverage, gate-level simulation, grid, placement, macros, corners,
-parasitics and power, and fails slack (setup -66.6 ps into head table 0's
-read address, hold -5.8 ps at FF from input ports), electrical (1.24 ns
-of slew at `scan_out[3]`) and crossings (reset entry limited to `func`,
-since corrected). Static drop reaches 3.26% on VDD and 4.45% on VSS
-against 2.0%, at the 64x64 table macros alone. Its DRC had run 152 of 387
-windows in 1.5 hours when it was stopped, and LVS, routing and clocks did
-not report. The scan shift through all 12 chains passes
-on the final netlists of both levels, and flat timing of the hierarchy
-reads setup -66.6 ps and hold -11.3 ps at SS and -8.5 ps at FF
-(`runs/torrens_voq_route.rst`, section 21).
-
-Run 16 is built from run 15's placement with the clock-tree hook of
-`2ff0c44`: clock gates of up to 16 flops within 30 um drive their flops
-without tree buffers (3,355 clock buffers against 5,320), and output ports
-far from their driving cell get a buffer at the pin. A global route of the
-new tree without the port buffers (trial 16e) ended without overflow at
-setup +0.05 ps and hold +5.0 ps after its repair, where run 15 had -42.3
-and +5.0 ps (section 22). Run 16, with the port buffers, global-routed
-without overflow at setup +0.20 ps and hold +5.0 ps, and no output port
-is over the slew limit. Its detailed route has not started. The open items with their figures
-are listed in `signoff/pending`, in the run records and in
+The top is not signed off. Run 17 is the first top on the present RTL and
+flow (`02f8978`), with the register files' own supply straps (`e119185`)
+and the views of partition run 13. It is global-routed; its detailed route,
+ECO, GDS and sign-off have not run (`runs/torrens_voq_route.rst`, section
+24). The static drop of the new grid can only be measured once the top is
+routed, because the `ir` check's power needs extracted wires. On its
+placement the `crossings` check passes (11 of 11), the SLVT share is 9.4%
+of the top's own cells, and `make top-views TOP_VIEW_STAGE=place` writes
+the hand-off LEF, Liberty (slow, fast) and SDC (func, shift, bist). The
+last routed top, run 15 (flow of `82793fe`, ECO of `302ff67`, earlier RTL),
+is described in sections 20 and 21: setup -66.6 ps and hold -5.8 ps at its
+sign-off, 59 router violations, static drop 3.26% (VDD) and 4.45% (VSS) at
+the table macros, and DRC and LVS not completed. The open items with
+their figures are listed in `signoff/pending`, in the run records and in
 `doc/verification.rst`.
 
 The table below gives the specification's targets against what was
-measured. The partition's figures come from run 12 (flow of `616dc21`, whose
-partition RTL and flow are those of every later commit). The testbench and coverage
-figures of the top come from the RTL of `18c87c1` with the testbench of
-`6ab602f`, as do its mutant figures.
-The top's run 15 figures come from the flow of `82793fe` (route stage of `556d215`, ECO and finish of `302ff67`), trial 16e and run 16 from that of `2ff0c44`, and run 14c's detailed-route and flat-trial figures from the flow of `1f40bdf` (sections
-10 and 11 of `runs/torrens_voq_route.rst`). The README's figures come
-from the commits named here, and each names the run that made it.
+measured. The partition's figures come from run 13 (RTL and flow of
+`c0fbe1d`, whose partition RTL and flow are those of every later commit).
+The testbench, coverage and mutant figures of the top come from the RTL and
+testbench of `cb27880`. The top's run 17 figures come from the flow of
+`53c1d1c` (its crossings entry from `02f8978`), and run 15's from the flow of
+`82793fe` (route stage of `556d215`, ECO and finish of `302ff67`) on the RTL
+of `18c87c1`. Each figure names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.067 ns at SS | setup +14.3 ps at SS, hold +8.2 ps at FF, in func, bist and shift | `signoff`, run 12 |
-| Core clock, top | within 5% of the period (-53 ps) at placement | top run 15 at `82793fe`: -127.2 ps, TNS -4,446.5 ps, 80 endpoints (placed, no tree, before timing repair; run 14: -97.6 ps; run 13 at `6b9c940`: +1.1 ps); after the global route's repair -42.3 ps; partition run 12: +31.4 ps, TNS 0 | `runs/torrens_voq_place.rst`, `runs/voq_partition_route.rst` |
-| Setup and hold in all three modes, 5% OCV | closed | partition closed at SS, TT and FF; top run 15 setup -66.6 ps at SS in func and bist (12 endpoints, TNS -341.6 ps), hold -2.5 ps at SS and -5.8 ps at FF (39 endpoints) in every mode | `signoff`, run 12; `signoff`, run 15 (`runs/torrens_voq_route.rst`, section 21) |
-| Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | run 12 |
-| Top routing | no violation | run 15: global route without overflow after 17 extra iterations; 59 detailed-router violations after iteration 7 (4 h 14 min on 14 threads), no antenna violation; GDS written. Trial 16e: global route without overflow after 16 extra iterations | `runs/torrens_voq_route.rst`, sections 16, 20 to 22 |
-| Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.25% (1.74 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV), at the table macros | `signoff` ir, runs 12 and 15; `runs/ir/` |
-| Power | | partition 40.5 mW at the peak workload | `signoff` power, run 12 |
-| SLVT share | at most 35% | partition 20.9% of the routed cells | `tests/metrics/cell_metrics.sh`, run 12 |
-| Partition utilization | 54% | 54.2% placed, 55.6% routed | `tests/metrics/cell_metrics.sh`, run 12 |
+| Core clock, partition | 1.067 ns at SS | setup +14.6 ps at SS, hold +8.7 ps at FF, in func, bist and shift | `signoff`, run 13 |
+| Core clock, top | 1.067 ns at SS | run 17: setup -23.5 ps at SS after the global route's repair (hold -11.6 ps); run 15 after its ECO: setup -66.6 ps at SS in func and bist (12 endpoints, TNS -341.6 ps), hold -5.8 ps at FF from input ports | run 17 flow report; `signoff`, run 15 |
+| Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | `signoff`, run 13 |
+| Top routing | no violation | run 17: global route without overflow after 17 extra iterations, detailed route not run; run 15: 59 detailed-router violations after iteration 7 | `runs/torrens_voq_route.rst`, sections 20 and 24 |
+| Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.31% (2.16 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17's new table grid not measured (no routed wires yet) | `signoff` ir, runs 13 and 15; `runs/ir/` |
+| Power | | partition 40.2 mW at the peak workload | `signoff` power, run 13 |
+| SLVT share | at most 35% | partition 12.3% placed, 10.7% routed; top 9.4% of its own cells placed (run 17), final database not measured | `tests/metrics/cell_metrics.sh`, runs 13 and 17 |
+| Partition utilization | 54% | 54.2% placed, 55.7% routed | `tests/metrics/cell_metrics.sh`, run 13 |
 | Throughput, uniform destinations | at least 0.90 at 12 banks | 0.9641 cells per port per cycle delivered, 0.9686 accepted (testbench on RTL) | `test=workload,seed=1` |
 | Per-queue ceiling | one cell every 8 cycles | 0.1250 cells per cycle | `test=hot_queue,seed=4` |
-| Cells | about 120,000 | 193,992 at first synthesis (top 115,504, partition 19,622); top 119,820 and partition 19,652 at `8126db7` | `doc/specification.rst`, section 9; runs 14 and 10 |
+| Cells | about 120,000 | top 120,329 and partition 19,643 synthesized (runs 17 and 13) | run logs |
 | SRAMs | 56 at 4 banks | 44 at 3 banks | |
 | Testbench | every run passes | 12 of 12 runs pass | `signoff run ... --only bench` |
-| Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 12 |
-| Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20) at `18c87c1`; partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 12 |
+| Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 13 |
+| Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20); partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 13 |
 | No unknown control output after reset | four-state simulation | passes, 968 cycles checked | `make fourstate` |
-| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops (1,827 cycles); top 12 chains (3 core chains of 13,054 to 13,055 flops, 13,155 cycles); the shift passes on the final netlists of both levels | `make scan-shift-final`, runs 12 and 15 |
+| Clock-domain crossings | every crossing listed and structured | partition 6 of 6; top 11 of 11 on run 17's placement | `signoff`, runs 13 and 17 |
+| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops; top 12 chains (3 core chains of 13,054 to 13,055 flops); the shift passed on run 15's final netlists | `make scan-shift-final`, run 15 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | partition: all; top: GDS, netlist and SPEF of run 15, LEF, Liberty and SDC written from run 17's placement, not yet from a routed top | `make top-views` |
 
 ## Using the repository
 
@@ -104,13 +92,15 @@ comes from Debian's packages, and `make model` installs it when it is missing.
 | `make partition-place` | The partition from RTL to global placement in `build/voq_partition` |
 | `make partition-finish` | The partition through the clock tree, routing and the ECO stage to its GDS |
 | `make fourstate`, `make scan-shift`, `make cell-metrics` | The project's own checks, each with a `-selftest` target that must fail on a bad input |
+| `make slvt-share` | The SLVT share of both levels' final databases |
+| `make top-views` | The routed top's LEF, Liberty at the slow and fast corners, and SDC of each mode in `build/torrens_voq/views_final`, beside the GDS, netlist and SPEF in its results (`TOP_VIEW_STAGE=place` takes the placed top) |
 | `make top-cts top-grt top-route top-eco top-finish` | The top's clock tree, global routing (M2 to M6 blocked over the partitions), detailed routing (a snapshot after every iteration, `TOP_ROUTE_FROM=drt_iterN.odb` goes on from one), the ECO stage and its GDS with the partitions' merged in |
 | `make partition-abstract top-place` | The routed partition's abstract (one corner a session, with its extracted parasitics), then the top to global placement; `PARTITION_VIEW_STAGE=place` takes the placed partition instead, and `TOP_VIEWS=kept` the views as they stand |
 | `make partition-layout-picture`, `make ir-maps` | The routed partition's picture and the IR maps drawn from the `signoff` ir check's voltages |
 | `make early` | `signoff run --early` on both levels |
 | `make bench` | Lock, design, testbench and mutants of the top |
 | `make model`, `make model-figures` | The Murphi models and the reference model's figures |
-| `make signoff` | Both levels to GDS, the `signoff` command on each, and the project's checks on the final netlists |
+| `make signoff` | Both levels to GDS, the `signoff` command on each, the project's checks on the final netlists, the SLVT share and the top's hand-off views |
 
 Stages rerun when the content of their inputs changes. `build/` holds every
 result and is not committed. The partition's flow runs on 8 threads and the
