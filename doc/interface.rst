@@ -106,11 +106,11 @@ cells per cycle, and the port's ready falls as the buffer fills.
 
 When the banks are full, ``in<p>_ready`` is 0 on every port until cells leave.
 No port can hold back another when it is idle, so the full capacity can be
-reached from any single port. A port that offered a cell at the last edge
-without holding a free entry is waiting. A port whose enable is 0 offers no
-cell. A port that offered no cell in the last cycle and holds a free entry of
-a bank that has no other free entry left hands it to a port that is waiting
-for one. It holds ``in<p>_ready`` at 0 for one cycle before each such
+reached from any single port. A port that offered a cell at the edge that
+began a cycle, accepted or not, and holds no free entry in that cycle is
+waiting in it. A port whose enable is 0 offers no cell. A port that offered
+no cell in the last cycle and holds a free entry of a bank that has no other
+free entry left hands it to a port that is waiting for one. It holds ``in<p>_ready`` at 0 for one cycle before each such
 hand-over, and only in the cycle after another port was waiting.
 
 4 Requests That Meet
@@ -251,7 +251,8 @@ BIST_STATUS shows the BIST status that the core held when the reset began,
 so the result of a BIST run can still be read, also after ``tck`` was
 stopped during the run. Only a ring reset (status registers) or a TAP reset
 (BIST_STATUS) clears them in that time. Within 64 core cycles after release
-they follow the core again.
+the status registers follow the core again, and BIST_STATUS as section 7
+gives.
 BIST_ARM sets a core-domain flag that a core reset and the end of a BIST run
 clear.
 
