@@ -84,9 +84,10 @@ TOP_PLACE_INPUTS     = flow/torrens_voq/config.mk flow/torrens_voq/global_place.
                        flow/common/scan_stitch.tcl flow/torrens_voq/fanout_trees.tcl \
                        flow/common/place_checks.tcl
 TOP_CTS_INPUTS       = flow/torrens_voq/config.mk flow/torrens_voq/backend.mk flow/common/cts_prepare.tcl \
-                       flow/torrens_voq/cts_prepare.tcl \
+                       flow/torrens_voq/cts_prepare.tcl flow/torrens_voq/hold_cells.tcl \
                        flow/common/cts_finish.tcl $(sort $(wildcard constraints/torrens_voq/*.sdc))
-TOP_ROUTE_INPUTS     = flow/torrens_voq/config.mk flow/torrens_voq/backend.mk flow/torrens_voq/global_route.tcl
+TOP_ROUTE_INPUTS     = flow/torrens_voq/config.mk flow/torrens_voq/backend.mk flow/torrens_voq/global_route.tcl \
+                       flow/torrens_voq/hold_cells.tcl
 TOP_ECO_INPUTS       = flow/torrens_voq/eco.mk flow/common/eco_extract.tcl flow/common/eco.tcl \
                        flow/torrens_voq/eco_endpoints.tcl flow/torrens_voq/eco_port_nets.tcl \
                        $(TOP_ECO_SLOW_LIB) $(TOP_ECO_FAST_LIB)

@@ -112,6 +112,21 @@ if { $mode ne "" } {
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $output/${design}_$corner.lib
 
+# The model's setup and hold at a pin are scalars and have no transition
+# limit, so the top neither sees nor repairs a slow edge at a block pin (run
+# 17: the write bus reached g_partition[3] unbuffered, 819 ps from the write
+# queue's inverter to the partition's input buffer, and flat setup missed by
+# 59.0 ps). The library gets the cells' own default limit of 320 ps.
+set file [open $output/${design}_$corner.lib r]
+set model [read $file]
+close $file
+if { [regsub {(\n *time_unit *: *"1ps";\n)} $model "\\1  default_max_transition : 320;\n" model] != 1 } {
+  error "block_views: no time unit of 1ps in the model of $corner"
+}
+set file [open $output/${design}_$corner.lib w]
+puts -nonewline $file $model
+close $file
+
 # The placed block has no signal wires yet, so every layer that it uses is
 # blocked over its whole area.
 if { $corner eq "slow" && $::env(VIEW_STAGE) eq "place" } {

@@ -30,8 +30,11 @@ export VOQ_PORT_BUFFER      = BUFx4f_ASAP7_75t_R
 # obsolete in this OpenROAD (CTS-0132) and is no longer passed.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 
-export HOLD_SLACK_MARGIN  = 5
-export SETUP_SLACK_MARGIN = 0
+# Margins for what the detailed route takes away. Run 17 lost 8 ps of hold
+# at FF between its global route and its routed extraction, and up to 69 ps
+# of setup on a few long nets, which Vt swaps brought back to -17.3 ps.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 10
 
 # The power estimate in the metrics report takes about 8 minutes a stage at
 # this size.

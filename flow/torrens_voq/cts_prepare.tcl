@@ -2,6 +2,7 @@
 # cts_prepare.tcl : top's clock wire model, macro pins and local gates
 # -----------------------------------------------------------------------------
 source $::env(VOQ_FLOW_DIR)/common/cts_prepare.tcl
+source $::env(VOQ_FLOW_DIR)/torrens_voq/hold_cells.tcl
 
 # =============================================================================
 # Local gated clocks

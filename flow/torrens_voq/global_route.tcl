@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_route.tcl : routing capacity of the top's global route
+# global_route.tcl : capacity and repair settings of the top's global route
 # -----------------------------------------------------------------------------
 # The partitions block M1 to M6 over their area, so every east-west signal of
 # the top runs in the spine or the east column, on M2, M4 and M6 alone. With
@@ -10,6 +10,13 @@
 # keep 0.25.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# The repair after the global route takes slew to 80% of the limit, because
+# routed wires ran longer than their global routes (run 17: 197 pins over
+# 320 ps at SS after the ECO). Placement keeps the stock margin.
+set ::env(SLEW_MARGIN) 20
+
+source $::env(VOQ_FLOW_DIR)/torrens_voq/hold_cells.tcl
 
 # =============================================================================
 # Partition areas

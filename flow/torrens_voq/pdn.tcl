@@ -24,15 +24,25 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.0
 
-# M9 straps are centred 2.5 um off the 5 um grid of the bump centres, so that
-# every 16 um pad covers two straps of each supply.
+# M7 straps stand every 5.4 um, the pitch of M5 and M6. With M7 and its vias at
+# half their resistance, run 17's worst drop fell by 0.9 mV, and the top's
+# signals use 7% of M7.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+
+# The M8/M9 mesh carried two thirds of run 17's worst drop (23 mV on VSS):
+# with its resistance halved, that drop fell to 15.4 mV. The straps are as
+# dense as the rules allow (1.5 um wide, the 1.0 um spacing of wide M8 and
+# M9), which nearly doubles the metal of each supply.
+add_pdn_stripe -grid core -layer M8 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
+
+# The first strap of a pair is VSS. VSS straps are centred 3.75 um and VDD
+# straps 1.25 um off the 5 um grid of the bump centres, so that every 16 um
+# pad covers three straps of its supply.
 set block [ord::get_db_block]
 set core_left [expr { [[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron]) }]
-set m9_offset [expr { fmod(2.5 - $core_left + 10.0, 10.0) }]
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset $m9_offset
+set m9_offset [expr { fmod(3.75 - $core_left + 5.0, 5.0) }]
+add_pdn_stripe -grid core -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
