@@ -127,443 +127,660 @@ reason = "scan flops replace the flops and clock gates take scan_en after synthe
 # =============================================================================
 # Every table is read and written each cycle under the peak workload. The
 # sources are the bump feed points that the flow writes to bumps.toml in the
-# top's results, and must be copied again whenever the outline changes.
+# top's results, and must be copied again whenever the outline or the M9
+# straps change.
 [power]
 mode = "func"
 macro_mw.fakeregfile_64x64 = 0.6
 sources.VDD = [
-  ["M9", 27.500, 19.000],
-  ["M9", 27.500, 25.000],
-  ["M9", 27.500, 31.000],
-  ["M9", 17.500, 19.000],
-  ["M9", 17.500, 25.000],
-  ["M9", 17.500, 31.000],
-  ["M9", 27.500, 119.000],
-  ["M9", 27.500, 125.000],
-  ["M9", 27.500, 131.000],
-  ["M9", 17.500, 119.000],
-  ["M9", 17.500, 125.000],
-  ["M9", 17.500, 131.000],
-  ["M9", 27.500, 219.000],
-  ["M9", 27.500, 225.000],
-  ["M9", 27.500, 231.000],
-  ["M9", 17.500, 219.000],
-  ["M9", 17.500, 225.000],
-  ["M9", 17.500, 231.000],
-  ["M9", 27.500, 319.000],
-  ["M9", 27.500, 325.000],
-  ["M9", 27.500, 331.000],
-  ["M9", 17.500, 319.000],
-  ["M9", 17.500, 325.000],
-  ["M9", 17.500, 331.000],
-  ["M9", 77.500, 69.000],
-  ["M9", 77.500, 75.000],
-  ["M9", 77.500, 81.000],
-  ["M9", 67.500, 69.000],
-  ["M9", 67.500, 75.000],
-  ["M9", 67.500, 81.000],
-  ["M9", 77.500, 169.000],
-  ["M9", 77.500, 175.000],
-  ["M9", 77.500, 181.000],
-  ["M9", 67.500, 169.000],
-  ["M9", 67.500, 175.000],
-  ["M9", 67.500, 181.000],
-  ["M9", 77.500, 269.000],
-  ["M9", 77.500, 275.000],
-  ["M9", 77.500, 281.000],
-  ["M9", 67.500, 269.000],
-  ["M9", 67.500, 275.000],
-  ["M9", 67.500, 281.000],
-  ["M9", 77.500, 369.000],
-  ["M9", 77.500, 375.000],
-  ["M9", 77.500, 381.000],
-  ["M9", 67.500, 369.000],
-  ["M9", 67.500, 375.000],
-  ["M9", 67.500, 381.000],
-  ["M9", 127.500, 19.000],
-  ["M9", 127.500, 25.000],
-  ["M9", 127.500, 31.000],
-  ["M9", 117.500, 19.000],
-  ["M9", 117.500, 25.000],
-  ["M9", 117.500, 31.000],
-  ["M9", 127.500, 119.000],
-  ["M9", 127.500, 125.000],
-  ["M9", 127.500, 131.000],
-  ["M9", 117.500, 119.000],
-  ["M9", 117.500, 125.000],
-  ["M9", 117.500, 131.000],
-  ["M9", 127.500, 219.000],
-  ["M9", 127.500, 225.000],
-  ["M9", 127.500, 231.000],
-  ["M9", 117.500, 219.000],
-  ["M9", 117.500, 225.000],
-  ["M9", 117.500, 231.000],
-  ["M9", 127.500, 319.000],
-  ["M9", 127.500, 325.000],
-  ["M9", 127.500, 331.000],
-  ["M9", 117.500, 319.000],
-  ["M9", 117.500, 325.000],
-  ["M9", 117.500, 331.000],
-  ["M9", 177.500, 69.000],
-  ["M9", 177.500, 75.000],
-  ["M9", 177.500, 81.000],
-  ["M9", 167.500, 69.000],
-  ["M9", 167.500, 75.000],
-  ["M9", 167.500, 81.000],
-  ["M9", 177.500, 169.000],
-  ["M9", 177.500, 175.000],
-  ["M9", 177.500, 181.000],
-  ["M9", 167.500, 169.000],
-  ["M9", 167.500, 175.000],
-  ["M9", 167.500, 181.000],
-  ["M9", 177.500, 269.000],
-  ["M9", 177.500, 275.000],
-  ["M9", 177.500, 281.000],
-  ["M9", 167.500, 269.000],
-  ["M9", 167.500, 275.000],
-  ["M9", 167.500, 281.000],
-  ["M9", 177.500, 369.000],
-  ["M9", 177.500, 375.000],
-  ["M9", 177.500, 381.000],
-  ["M9", 167.500, 369.000],
-  ["M9", 167.500, 375.000],
-  ["M9", 167.500, 381.000],
-  ["M9", 227.500, 19.000],
-  ["M9", 227.500, 25.000],
-  ["M9", 227.500, 31.000],
-  ["M9", 217.500, 19.000],
-  ["M9", 217.500, 25.000],
-  ["M9", 217.500, 31.000],
-  ["M9", 227.500, 119.000],
-  ["M9", 227.500, 125.000],
-  ["M9", 227.500, 131.000],
-  ["M9", 217.500, 119.000],
-  ["M9", 217.500, 125.000],
-  ["M9", 217.500, 131.000],
-  ["M9", 227.500, 219.000],
-  ["M9", 227.500, 225.000],
-  ["M9", 227.500, 231.000],
-  ["M9", 217.500, 219.000],
-  ["M9", 217.500, 225.000],
-  ["M9", 217.500, 231.000],
-  ["M9", 227.500, 319.000],
-  ["M9", 227.500, 325.000],
-  ["M9", 227.500, 331.000],
-  ["M9", 217.500, 319.000],
-  ["M9", 217.500, 325.000],
-  ["M9", 217.500, 331.000],
-  ["M9", 277.500, 69.000],
-  ["M9", 277.500, 75.000],
-  ["M9", 277.500, 81.000],
-  ["M9", 267.500, 69.000],
-  ["M9", 267.500, 75.000],
-  ["M9", 267.500, 81.000],
-  ["M9", 277.500, 169.000],
-  ["M9", 277.500, 175.000],
-  ["M9", 277.500, 181.000],
-  ["M9", 267.500, 169.000],
-  ["M9", 267.500, 175.000],
-  ["M9", 267.500, 181.000],
-  ["M9", 277.500, 269.000],
-  ["M9", 277.500, 275.000],
-  ["M9", 277.500, 281.000],
-  ["M9", 267.500, 269.000],
-  ["M9", 267.500, 275.000],
-  ["M9", 267.500, 281.000],
-  ["M9", 277.500, 369.000],
-  ["M9", 277.500, 375.000],
-  ["M9", 277.500, 381.000],
-  ["M9", 267.500, 369.000],
-  ["M9", 267.500, 375.000],
-  ["M9", 267.500, 381.000],
-  ["M9", 327.500, 19.000],
-  ["M9", 327.500, 25.000],
-  ["M9", 327.500, 31.000],
-  ["M9", 317.500, 19.000],
-  ["M9", 317.500, 25.000],
-  ["M9", 317.500, 31.000],
-  ["M9", 327.500, 119.000],
-  ["M9", 327.500, 125.000],
-  ["M9", 327.500, 131.000],
-  ["M9", 317.500, 119.000],
-  ["M9", 317.500, 125.000],
-  ["M9", 317.500, 131.000],
-  ["M9", 327.500, 219.000],
-  ["M9", 327.500, 225.000],
-  ["M9", 327.500, 231.000],
-  ["M9", 317.500, 219.000],
-  ["M9", 317.500, 225.000],
-  ["M9", 317.500, 231.000],
-  ["M9", 327.500, 319.000],
-  ["M9", 327.500, 325.000],
-  ["M9", 327.500, 331.000],
-  ["M9", 317.500, 319.000],
-  ["M9", 317.500, 325.000],
-  ["M9", 317.500, 331.000],
-  ["M9", 377.500, 69.000],
-  ["M9", 377.500, 75.000],
-  ["M9", 377.500, 81.000],
-  ["M9", 367.500, 69.000],
-  ["M9", 367.500, 75.000],
-  ["M9", 367.500, 81.000],
-  ["M9", 377.500, 169.000],
-  ["M9", 377.500, 175.000],
-  ["M9", 377.500, 181.000],
-  ["M9", 367.500, 169.000],
-  ["M9", 367.500, 175.000],
-  ["M9", 367.500, 181.000],
-  ["M9", 377.500, 269.000],
-  ["M9", 377.500, 275.000],
-  ["M9", 377.500, 281.000],
-  ["M9", 367.500, 269.000],
-  ["M9", 367.500, 275.000],
-  ["M9", 367.500, 281.000],
-  ["M9", 377.500, 369.000],
-  ["M9", 377.500, 375.000],
-  ["M9", 377.500, 381.000],
-  ["M9", 367.500, 369.000],
-  ["M9", 367.500, 375.000],
-  ["M9", 367.500, 381.000],
-  ["M9", 427.500, 19.000],
-  ["M9", 427.500, 25.000],
-  ["M9", 427.500, 31.000],
-  ["M9", 417.500, 19.000],
-  ["M9", 417.500, 25.000],
-  ["M9", 417.500, 31.000],
-  ["M9", 427.500, 119.000],
-  ["M9", 427.500, 125.000],
-  ["M9", 427.500, 131.000],
-  ["M9", 417.500, 119.000],
-  ["M9", 417.500, 125.000],
-  ["M9", 417.500, 131.000],
-  ["M9", 427.500, 219.000],
-  ["M9", 427.500, 225.000],
-  ["M9", 427.500, 231.000],
-  ["M9", 417.500, 219.000],
-  ["M9", 417.500, 225.000],
-  ["M9", 417.500, 231.000],
-  ["M9", 427.500, 319.000],
-  ["M9", 427.500, 325.000],
-  ["M9", 427.500, 331.000],
-  ["M9", 417.500, 319.000],
-  ["M9", 417.500, 325.000],
-  ["M9", 417.500, 331.000],
+  ["M9", 31.250, 19.000],
+  ["M9", 31.250, 25.000],
+  ["M9", 31.250, 31.000],
+  ["M9", 26.250, 19.000],
+  ["M9", 26.250, 25.000],
+  ["M9", 26.250, 31.000],
+  ["M9", 21.250, 19.000],
+  ["M9", 21.250, 25.000],
+  ["M9", 21.250, 31.000],
+  ["M9", 31.250, 119.000],
+  ["M9", 31.250, 125.000],
+  ["M9", 31.250, 131.000],
+  ["M9", 26.250, 119.000],
+  ["M9", 26.250, 125.000],
+  ["M9", 26.250, 131.000],
+  ["M9", 21.250, 119.000],
+  ["M9", 21.250, 125.000],
+  ["M9", 21.250, 131.000],
+  ["M9", 31.250, 219.000],
+  ["M9", 31.250, 225.000],
+  ["M9", 31.250, 231.000],
+  ["M9", 26.250, 219.000],
+  ["M9", 26.250, 225.000],
+  ["M9", 26.250, 231.000],
+  ["M9", 21.250, 219.000],
+  ["M9", 21.250, 225.000],
+  ["M9", 21.250, 231.000],
+  ["M9", 31.250, 319.000],
+  ["M9", 31.250, 325.000],
+  ["M9", 31.250, 331.000],
+  ["M9", 26.250, 319.000],
+  ["M9", 26.250, 325.000],
+  ["M9", 26.250, 331.000],
+  ["M9", 21.250, 319.000],
+  ["M9", 21.250, 325.000],
+  ["M9", 21.250, 331.000],
+  ["M9", 81.250, 69.000],
+  ["M9", 81.250, 75.000],
+  ["M9", 81.250, 81.000],
+  ["M9", 76.250, 69.000],
+  ["M9", 76.250, 75.000],
+  ["M9", 76.250, 81.000],
+  ["M9", 71.250, 69.000],
+  ["M9", 71.250, 75.000],
+  ["M9", 71.250, 81.000],
+  ["M9", 81.250, 169.000],
+  ["M9", 81.250, 175.000],
+  ["M9", 81.250, 181.000],
+  ["M9", 76.250, 169.000],
+  ["M9", 76.250, 175.000],
+  ["M9", 76.250, 181.000],
+  ["M9", 71.250, 169.000],
+  ["M9", 71.250, 175.000],
+  ["M9", 71.250, 181.000],
+  ["M9", 81.250, 269.000],
+  ["M9", 81.250, 275.000],
+  ["M9", 81.250, 281.000],
+  ["M9", 76.250, 269.000],
+  ["M9", 76.250, 275.000],
+  ["M9", 76.250, 281.000],
+  ["M9", 71.250, 269.000],
+  ["M9", 71.250, 275.000],
+  ["M9", 71.250, 281.000],
+  ["M9", 81.250, 369.000],
+  ["M9", 81.250, 375.000],
+  ["M9", 81.250, 381.000],
+  ["M9", 76.250, 369.000],
+  ["M9", 76.250, 375.000],
+  ["M9", 76.250, 381.000],
+  ["M9", 71.250, 369.000],
+  ["M9", 71.250, 375.000],
+  ["M9", 71.250, 381.000],
+  ["M9", 131.250, 19.000],
+  ["M9", 131.250, 25.000],
+  ["M9", 131.250, 31.000],
+  ["M9", 126.250, 19.000],
+  ["M9", 126.250, 25.000],
+  ["M9", 126.250, 31.000],
+  ["M9", 121.250, 19.000],
+  ["M9", 121.250, 25.000],
+  ["M9", 121.250, 31.000],
+  ["M9", 131.250, 119.000],
+  ["M9", 131.250, 125.000],
+  ["M9", 131.250, 131.000],
+  ["M9", 126.250, 119.000],
+  ["M9", 126.250, 125.000],
+  ["M9", 126.250, 131.000],
+  ["M9", 121.250, 119.000],
+  ["M9", 121.250, 125.000],
+  ["M9", 121.250, 131.000],
+  ["M9", 131.250, 219.000],
+  ["M9", 131.250, 225.000],
+  ["M9", 131.250, 231.000],
+  ["M9", 126.250, 219.000],
+  ["M9", 126.250, 225.000],
+  ["M9", 126.250, 231.000],
+  ["M9", 121.250, 219.000],
+  ["M9", 121.250, 225.000],
+  ["M9", 121.250, 231.000],
+  ["M9", 131.250, 319.000],
+  ["M9", 131.250, 325.000],
+  ["M9", 131.250, 331.000],
+  ["M9", 126.250, 319.000],
+  ["M9", 126.250, 325.000],
+  ["M9", 126.250, 331.000],
+  ["M9", 121.250, 319.000],
+  ["M9", 121.250, 325.000],
+  ["M9", 121.250, 331.000],
+  ["M9", 181.250, 69.000],
+  ["M9", 181.250, 75.000],
+  ["M9", 181.250, 81.000],
+  ["M9", 176.250, 69.000],
+  ["M9", 176.250, 75.000],
+  ["M9", 176.250, 81.000],
+  ["M9", 171.250, 69.000],
+  ["M9", 171.250, 75.000],
+  ["M9", 171.250, 81.000],
+  ["M9", 181.250, 169.000],
+  ["M9", 181.250, 175.000],
+  ["M9", 181.250, 181.000],
+  ["M9", 176.250, 169.000],
+  ["M9", 176.250, 175.000],
+  ["M9", 176.250, 181.000],
+  ["M9", 171.250, 169.000],
+  ["M9", 171.250, 175.000],
+  ["M9", 171.250, 181.000],
+  ["M9", 181.250, 269.000],
+  ["M9", 181.250, 275.000],
+  ["M9", 181.250, 281.000],
+  ["M9", 176.250, 269.000],
+  ["M9", 176.250, 275.000],
+  ["M9", 176.250, 281.000],
+  ["M9", 171.250, 269.000],
+  ["M9", 171.250, 275.000],
+  ["M9", 171.250, 281.000],
+  ["M9", 181.250, 369.000],
+  ["M9", 181.250, 375.000],
+  ["M9", 181.250, 381.000],
+  ["M9", 176.250, 369.000],
+  ["M9", 176.250, 375.000],
+  ["M9", 176.250, 381.000],
+  ["M9", 171.250, 369.000],
+  ["M9", 171.250, 375.000],
+  ["M9", 171.250, 381.000],
+  ["M9", 231.250, 19.000],
+  ["M9", 231.250, 25.000],
+  ["M9", 231.250, 31.000],
+  ["M9", 226.250, 19.000],
+  ["M9", 226.250, 25.000],
+  ["M9", 226.250, 31.000],
+  ["M9", 221.250, 19.000],
+  ["M9", 221.250, 25.000],
+  ["M9", 221.250, 31.000],
+  ["M9", 231.250, 119.000],
+  ["M9", 231.250, 125.000],
+  ["M9", 231.250, 131.000],
+  ["M9", 226.250, 119.000],
+  ["M9", 226.250, 125.000],
+  ["M9", 226.250, 131.000],
+  ["M9", 221.250, 119.000],
+  ["M9", 221.250, 125.000],
+  ["M9", 221.250, 131.000],
+  ["M9", 231.250, 219.000],
+  ["M9", 231.250, 225.000],
+  ["M9", 231.250, 231.000],
+  ["M9", 226.250, 219.000],
+  ["M9", 226.250, 225.000],
+  ["M9", 226.250, 231.000],
+  ["M9", 221.250, 219.000],
+  ["M9", 221.250, 225.000],
+  ["M9", 221.250, 231.000],
+  ["M9", 231.250, 319.000],
+  ["M9", 231.250, 325.000],
+  ["M9", 231.250, 331.000],
+  ["M9", 226.250, 319.000],
+  ["M9", 226.250, 325.000],
+  ["M9", 226.250, 331.000],
+  ["M9", 221.250, 319.000],
+  ["M9", 221.250, 325.000],
+  ["M9", 221.250, 331.000],
+  ["M9", 281.250, 69.000],
+  ["M9", 281.250, 75.000],
+  ["M9", 281.250, 81.000],
+  ["M9", 276.250, 69.000],
+  ["M9", 276.250, 75.000],
+  ["M9", 276.250, 81.000],
+  ["M9", 271.250, 69.000],
+  ["M9", 271.250, 75.000],
+  ["M9", 271.250, 81.000],
+  ["M9", 281.250, 169.000],
+  ["M9", 281.250, 175.000],
+  ["M9", 281.250, 181.000],
+  ["M9", 276.250, 169.000],
+  ["M9", 276.250, 175.000],
+  ["M9", 276.250, 181.000],
+  ["M9", 271.250, 169.000],
+  ["M9", 271.250, 175.000],
+  ["M9", 271.250, 181.000],
+  ["M9", 281.250, 269.000],
+  ["M9", 281.250, 275.000],
+  ["M9", 281.250, 281.000],
+  ["M9", 276.250, 269.000],
+  ["M9", 276.250, 275.000],
+  ["M9", 276.250, 281.000],
+  ["M9", 271.250, 269.000],
+  ["M9", 271.250, 275.000],
+  ["M9", 271.250, 281.000],
+  ["M9", 281.250, 369.000],
+  ["M9", 281.250, 375.000],
+  ["M9", 281.250, 381.000],
+  ["M9", 276.250, 369.000],
+  ["M9", 276.250, 375.000],
+  ["M9", 276.250, 381.000],
+  ["M9", 271.250, 369.000],
+  ["M9", 271.250, 375.000],
+  ["M9", 271.250, 381.000],
+  ["M9", 331.250, 19.000],
+  ["M9", 331.250, 25.000],
+  ["M9", 331.250, 31.000],
+  ["M9", 326.250, 19.000],
+  ["M9", 326.250, 25.000],
+  ["M9", 326.250, 31.000],
+  ["M9", 321.250, 19.000],
+  ["M9", 321.250, 25.000],
+  ["M9", 321.250, 31.000],
+  ["M9", 331.250, 119.000],
+  ["M9", 331.250, 125.000],
+  ["M9", 331.250, 131.000],
+  ["M9", 326.250, 119.000],
+  ["M9", 326.250, 125.000],
+  ["M9", 326.250, 131.000],
+  ["M9", 321.250, 119.000],
+  ["M9", 321.250, 125.000],
+  ["M9", 321.250, 131.000],
+  ["M9", 331.250, 219.000],
+  ["M9", 331.250, 225.000],
+  ["M9", 331.250, 231.000],
+  ["M9", 326.250, 219.000],
+  ["M9", 326.250, 225.000],
+  ["M9", 326.250, 231.000],
+  ["M9", 321.250, 219.000],
+  ["M9", 321.250, 225.000],
+  ["M9", 321.250, 231.000],
+  ["M9", 331.250, 319.000],
+  ["M9", 331.250, 325.000],
+  ["M9", 331.250, 331.000],
+  ["M9", 326.250, 319.000],
+  ["M9", 326.250, 325.000],
+  ["M9", 326.250, 331.000],
+  ["M9", 321.250, 319.000],
+  ["M9", 321.250, 325.000],
+  ["M9", 321.250, 331.000],
+  ["M9", 381.250, 69.000],
+  ["M9", 381.250, 75.000],
+  ["M9", 381.250, 81.000],
+  ["M9", 376.250, 69.000],
+  ["M9", 376.250, 75.000],
+  ["M9", 376.250, 81.000],
+  ["M9", 371.250, 69.000],
+  ["M9", 371.250, 75.000],
+  ["M9", 371.250, 81.000],
+  ["M9", 381.250, 169.000],
+  ["M9", 381.250, 175.000],
+  ["M9", 381.250, 181.000],
+  ["M9", 376.250, 169.000],
+  ["M9", 376.250, 175.000],
+  ["M9", 376.250, 181.000],
+  ["M9", 371.250, 169.000],
+  ["M9", 371.250, 175.000],
+  ["M9", 371.250, 181.000],
+  ["M9", 381.250, 269.000],
+  ["M9", 381.250, 275.000],
+  ["M9", 381.250, 281.000],
+  ["M9", 376.250, 269.000],
+  ["M9", 376.250, 275.000],
+  ["M9", 376.250, 281.000],
+  ["M9", 371.250, 269.000],
+  ["M9", 371.250, 275.000],
+  ["M9", 371.250, 281.000],
+  ["M9", 381.250, 369.000],
+  ["M9", 381.250, 375.000],
+  ["M9", 381.250, 381.000],
+  ["M9", 376.250, 369.000],
+  ["M9", 376.250, 375.000],
+  ["M9", 376.250, 381.000],
+  ["M9", 371.250, 369.000],
+  ["M9", 371.250, 375.000],
+  ["M9", 371.250, 381.000],
+  ["M9", 431.250, 19.000],
+  ["M9", 431.250, 25.000],
+  ["M9", 431.250, 31.000],
+  ["M9", 426.250, 19.000],
+  ["M9", 426.250, 25.000],
+  ["M9", 426.250, 31.000],
+  ["M9", 421.250, 19.000],
+  ["M9", 421.250, 25.000],
+  ["M9", 421.250, 31.000],
+  ["M9", 431.250, 119.000],
+  ["M9", 431.250, 125.000],
+  ["M9", 431.250, 131.000],
+  ["M9", 426.250, 119.000],
+  ["M9", 426.250, 125.000],
+  ["M9", 426.250, 131.000],
+  ["M9", 421.250, 119.000],
+  ["M9", 421.250, 125.000],
+  ["M9", 421.250, 131.000],
+  ["M9", 431.250, 219.000],
+  ["M9", 431.250, 225.000],
+  ["M9", 431.250, 231.000],
+  ["M9", 426.250, 219.000],
+  ["M9", 426.250, 225.000],
+  ["M9", 426.250, 231.000],
+  ["M9", 421.250, 219.000],
+  ["M9", 421.250, 225.000],
+  ["M9", 421.250, 231.000],
+  ["M9", 431.250, 319.000],
+  ["M9", 431.250, 325.000],
+  ["M9", 431.250, 331.000],
+  ["M9", 426.250, 319.000],
+  ["M9", 426.250, 325.000],
+  ["M9", 426.250, 331.000],
+  ["M9", 421.250, 319.000],
+  ["M9", 421.250, 325.000],
+  ["M9", 421.250, 331.000],
 ]
 sources.VSS = [
-  ["M9", 32.500, 69.000],
-  ["M9", 32.500, 75.000],
-  ["M9", 32.500, 81.000],
-  ["M9", 22.500, 69.000],
-  ["M9", 22.500, 75.000],
-  ["M9", 22.500, 81.000],
-  ["M9", 32.500, 169.000],
-  ["M9", 32.500, 175.000],
-  ["M9", 32.500, 181.000],
-  ["M9", 22.500, 169.000],
-  ["M9", 22.500, 175.000],
-  ["M9", 22.500, 181.000],
-  ["M9", 32.500, 269.000],
-  ["M9", 32.500, 275.000],
-  ["M9", 32.500, 281.000],
-  ["M9", 22.500, 269.000],
-  ["M9", 22.500, 275.000],
-  ["M9", 22.500, 281.000],
-  ["M9", 32.500, 369.000],
-  ["M9", 32.500, 375.000],
-  ["M9", 32.500, 381.000],
-  ["M9", 22.500, 369.000],
-  ["M9", 22.500, 375.000],
-  ["M9", 22.500, 381.000],
-  ["M9", 82.500, 19.000],
-  ["M9", 82.500, 25.000],
-  ["M9", 82.500, 31.000],
-  ["M9", 72.500, 19.000],
-  ["M9", 72.500, 25.000],
-  ["M9", 72.500, 31.000],
-  ["M9", 82.500, 119.000],
-  ["M9", 82.500, 125.000],
-  ["M9", 82.500, 131.000],
-  ["M9", 72.500, 119.000],
-  ["M9", 72.500, 125.000],
-  ["M9", 72.500, 131.000],
-  ["M9", 82.500, 219.000],
-  ["M9", 82.500, 225.000],
-  ["M9", 82.500, 231.000],
-  ["M9", 72.500, 219.000],
-  ["M9", 72.500, 225.000],
-  ["M9", 72.500, 231.000],
-  ["M9", 82.500, 319.000],
-  ["M9", 82.500, 325.000],
-  ["M9", 82.500, 331.000],
-  ["M9", 72.500, 319.000],
-  ["M9", 72.500, 325.000],
-  ["M9", 72.500, 331.000],
-  ["M9", 132.500, 69.000],
-  ["M9", 132.500, 75.000],
-  ["M9", 132.500, 81.000],
-  ["M9", 122.500, 69.000],
-  ["M9", 122.500, 75.000],
-  ["M9", 122.500, 81.000],
-  ["M9", 132.500, 169.000],
-  ["M9", 132.500, 175.000],
-  ["M9", 132.500, 181.000],
-  ["M9", 122.500, 169.000],
-  ["M9", 122.500, 175.000],
-  ["M9", 122.500, 181.000],
-  ["M9", 132.500, 269.000],
-  ["M9", 132.500, 275.000],
-  ["M9", 132.500, 281.000],
-  ["M9", 122.500, 269.000],
-  ["M9", 122.500, 275.000],
-  ["M9", 122.500, 281.000],
-  ["M9", 132.500, 369.000],
-  ["M9", 132.500, 375.000],
-  ["M9", 132.500, 381.000],
-  ["M9", 122.500, 369.000],
-  ["M9", 122.500, 375.000],
-  ["M9", 122.500, 381.000],
-  ["M9", 182.500, 19.000],
-  ["M9", 182.500, 25.000],
-  ["M9", 182.500, 31.000],
-  ["M9", 172.500, 19.000],
-  ["M9", 172.500, 25.000],
-  ["M9", 172.500, 31.000],
-  ["M9", 182.500, 119.000],
-  ["M9", 182.500, 125.000],
-  ["M9", 182.500, 131.000],
-  ["M9", 172.500, 119.000],
-  ["M9", 172.500, 125.000],
-  ["M9", 172.500, 131.000],
-  ["M9", 182.500, 219.000],
-  ["M9", 182.500, 225.000],
-  ["M9", 182.500, 231.000],
-  ["M9", 172.500, 219.000],
-  ["M9", 172.500, 225.000],
-  ["M9", 172.500, 231.000],
-  ["M9", 182.500, 319.000],
-  ["M9", 182.500, 325.000],
-  ["M9", 182.500, 331.000],
-  ["M9", 172.500, 319.000],
-  ["M9", 172.500, 325.000],
-  ["M9", 172.500, 331.000],
-  ["M9", 232.500, 69.000],
-  ["M9", 232.500, 75.000],
-  ["M9", 232.500, 81.000],
-  ["M9", 222.500, 69.000],
-  ["M9", 222.500, 75.000],
-  ["M9", 222.500, 81.000],
-  ["M9", 232.500, 169.000],
-  ["M9", 232.500, 175.000],
-  ["M9", 232.500, 181.000],
-  ["M9", 222.500, 169.000],
-  ["M9", 222.500, 175.000],
-  ["M9", 222.500, 181.000],
-  ["M9", 232.500, 269.000],
-  ["M9", 232.500, 275.000],
-  ["M9", 232.500, 281.000],
-  ["M9", 222.500, 269.000],
-  ["M9", 222.500, 275.000],
-  ["M9", 222.500, 281.000],
-  ["M9", 232.500, 369.000],
-  ["M9", 232.500, 375.000],
-  ["M9", 232.500, 381.000],
-  ["M9", 222.500, 369.000],
-  ["M9", 222.500, 375.000],
-  ["M9", 222.500, 381.000],
-  ["M9", 282.500, 19.000],
-  ["M9", 282.500, 25.000],
-  ["M9", 282.500, 31.000],
-  ["M9", 272.500, 19.000],
-  ["M9", 272.500, 25.000],
-  ["M9", 272.500, 31.000],
-  ["M9", 282.500, 119.000],
-  ["M9", 282.500, 125.000],
-  ["M9", 282.500, 131.000],
-  ["M9", 272.500, 119.000],
-  ["M9", 272.500, 125.000],
-  ["M9", 272.500, 131.000],
-  ["M9", 282.500, 219.000],
-  ["M9", 282.500, 225.000],
-  ["M9", 282.500, 231.000],
-  ["M9", 272.500, 219.000],
-  ["M9", 272.500, 225.000],
-  ["M9", 272.500, 231.000],
-  ["M9", 282.500, 319.000],
-  ["M9", 282.500, 325.000],
-  ["M9", 282.500, 331.000],
-  ["M9", 272.500, 319.000],
-  ["M9", 272.500, 325.000],
-  ["M9", 272.500, 331.000],
-  ["M9", 332.500, 69.000],
-  ["M9", 332.500, 75.000],
-  ["M9", 332.500, 81.000],
-  ["M9", 322.500, 69.000],
-  ["M9", 322.500, 75.000],
-  ["M9", 322.500, 81.000],
-  ["M9", 332.500, 169.000],
-  ["M9", 332.500, 175.000],
-  ["M9", 332.500, 181.000],
-  ["M9", 322.500, 169.000],
-  ["M9", 322.500, 175.000],
-  ["M9", 322.500, 181.000],
-  ["M9", 332.500, 269.000],
-  ["M9", 332.500, 275.000],
-  ["M9", 332.500, 281.000],
-  ["M9", 322.500, 269.000],
-  ["M9", 322.500, 275.000],
-  ["M9", 322.500, 281.000],
-  ["M9", 332.500, 369.000],
-  ["M9", 332.500, 375.000],
-  ["M9", 332.500, 381.000],
-  ["M9", 322.500, 369.000],
-  ["M9", 322.500, 375.000],
-  ["M9", 322.500, 381.000],
-  ["M9", 382.500, 19.000],
-  ["M9", 382.500, 25.000],
-  ["M9", 382.500, 31.000],
-  ["M9", 372.500, 19.000],
-  ["M9", 372.500, 25.000],
-  ["M9", 372.500, 31.000],
-  ["M9", 382.500, 119.000],
-  ["M9", 382.500, 125.000],
-  ["M9", 382.500, 131.000],
-  ["M9", 372.500, 119.000],
-  ["M9", 372.500, 125.000],
-  ["M9", 372.500, 131.000],
-  ["M9", 382.500, 219.000],
-  ["M9", 382.500, 225.000],
-  ["M9", 382.500, 231.000],
-  ["M9", 372.500, 219.000],
-  ["M9", 372.500, 225.000],
-  ["M9", 372.500, 231.000],
-  ["M9", 382.500, 319.000],
-  ["M9", 382.500, 325.000],
-  ["M9", 382.500, 331.000],
-  ["M9", 372.500, 319.000],
-  ["M9", 372.500, 325.000],
-  ["M9", 372.500, 331.000],
-  ["M9", 432.500, 69.000],
-  ["M9", 432.500, 75.000],
-  ["M9", 432.500, 81.000],
-  ["M9", 422.500, 69.000],
-  ["M9", 422.500, 75.000],
-  ["M9", 422.500, 81.000],
-  ["M9", 432.500, 169.000],
-  ["M9", 432.500, 175.000],
-  ["M9", 432.500, 181.000],
-  ["M9", 422.500, 169.000],
-  ["M9", 422.500, 175.000],
-  ["M9", 422.500, 181.000],
-  ["M9", 432.500, 269.000],
-  ["M9", 432.500, 275.000],
-  ["M9", 432.500, 281.000],
-  ["M9", 422.500, 269.000],
-  ["M9", 422.500, 275.000],
-  ["M9", 422.500, 281.000],
-  ["M9", 432.500, 369.000],
-  ["M9", 432.500, 375.000],
-  ["M9", 432.500, 381.000],
-  ["M9", 422.500, 369.000],
-  ["M9", 422.500, 375.000],
-  ["M9", 422.500, 381.000],
+  ["M9", 28.750, 69.000],
+  ["M9", 28.750, 75.000],
+  ["M9", 28.750, 81.000],
+  ["M9", 23.750, 69.000],
+  ["M9", 23.750, 75.000],
+  ["M9", 23.750, 81.000],
+  ["M9", 18.750, 69.000],
+  ["M9", 18.750, 75.000],
+  ["M9", 18.750, 81.000],
+  ["M9", 28.750, 169.000],
+  ["M9", 28.750, 175.000],
+  ["M9", 28.750, 181.000],
+  ["M9", 23.750, 169.000],
+  ["M9", 23.750, 175.000],
+  ["M9", 23.750, 181.000],
+  ["M9", 18.750, 169.000],
+  ["M9", 18.750, 175.000],
+  ["M9", 18.750, 181.000],
+  ["M9", 28.750, 269.000],
+  ["M9", 28.750, 275.000],
+  ["M9", 28.750, 281.000],
+  ["M9", 23.750, 269.000],
+  ["M9", 23.750, 275.000],
+  ["M9", 23.750, 281.000],
+  ["M9", 18.750, 269.000],
+  ["M9", 18.750, 275.000],
+  ["M9", 18.750, 281.000],
+  ["M9", 28.750, 369.000],
+  ["M9", 28.750, 375.000],
+  ["M9", 28.750, 381.000],
+  ["M9", 23.750, 369.000],
+  ["M9", 23.750, 375.000],
+  ["M9", 23.750, 381.000],
+  ["M9", 18.750, 369.000],
+  ["M9", 18.750, 375.000],
+  ["M9", 18.750, 381.000],
+  ["M9", 78.750, 19.000],
+  ["M9", 78.750, 25.000],
+  ["M9", 78.750, 31.000],
+  ["M9", 73.750, 19.000],
+  ["M9", 73.750, 25.000],
+  ["M9", 73.750, 31.000],
+  ["M9", 68.750, 19.000],
+  ["M9", 68.750, 25.000],
+  ["M9", 68.750, 31.000],
+  ["M9", 78.750, 119.000],
+  ["M9", 78.750, 125.000],
+  ["M9", 78.750, 131.000],
+  ["M9", 73.750, 119.000],
+  ["M9", 73.750, 125.000],
+  ["M9", 73.750, 131.000],
+  ["M9", 68.750, 119.000],
+  ["M9", 68.750, 125.000],
+  ["M9", 68.750, 131.000],
+  ["M9", 78.750, 219.000],
+  ["M9", 78.750, 225.000],
+  ["M9", 78.750, 231.000],
+  ["M9", 73.750, 219.000],
+  ["M9", 73.750, 225.000],
+  ["M9", 73.750, 231.000],
+  ["M9", 68.750, 219.000],
+  ["M9", 68.750, 225.000],
+  ["M9", 68.750, 231.000],
+  ["M9", 78.750, 319.000],
+  ["M9", 78.750, 325.000],
+  ["M9", 78.750, 331.000],
+  ["M9", 73.750, 319.000],
+  ["M9", 73.750, 325.000],
+  ["M9", 73.750, 331.000],
+  ["M9", 68.750, 319.000],
+  ["M9", 68.750, 325.000],
+  ["M9", 68.750, 331.000],
+  ["M9", 128.750, 69.000],
+  ["M9", 128.750, 75.000],
+  ["M9", 128.750, 81.000],
+  ["M9", 123.750, 69.000],
+  ["M9", 123.750, 75.000],
+  ["M9", 123.750, 81.000],
+  ["M9", 118.750, 69.000],
+  ["M9", 118.750, 75.000],
+  ["M9", 118.750, 81.000],
+  ["M9", 128.750, 169.000],
+  ["M9", 128.750, 175.000],
+  ["M9", 128.750, 181.000],
+  ["M9", 123.750, 169.000],
+  ["M9", 123.750, 175.000],
+  ["M9", 123.750, 181.000],
+  ["M9", 118.750, 169.000],
+  ["M9", 118.750, 175.000],
+  ["M9", 118.750, 181.000],
+  ["M9", 128.750, 269.000],
+  ["M9", 128.750, 275.000],
+  ["M9", 128.750, 281.000],
+  ["M9", 123.750, 269.000],
+  ["M9", 123.750, 275.000],
+  ["M9", 123.750, 281.000],
+  ["M9", 118.750, 269.000],
+  ["M9", 118.750, 275.000],
+  ["M9", 118.750, 281.000],
+  ["M9", 128.750, 369.000],
+  ["M9", 128.750, 375.000],
+  ["M9", 128.750, 381.000],
+  ["M9", 123.750, 369.000],
+  ["M9", 123.750, 375.000],
+  ["M9", 123.750, 381.000],
+  ["M9", 118.750, 369.000],
+  ["M9", 118.750, 375.000],
+  ["M9", 118.750, 381.000],
+  ["M9", 178.750, 19.000],
+  ["M9", 178.750, 25.000],
+  ["M9", 178.750, 31.000],
+  ["M9", 173.750, 19.000],
+  ["M9", 173.750, 25.000],
+  ["M9", 173.750, 31.000],
+  ["M9", 168.750, 19.000],
+  ["M9", 168.750, 25.000],
+  ["M9", 168.750, 31.000],
+  ["M9", 178.750, 119.000],
+  ["M9", 178.750, 125.000],
+  ["M9", 178.750, 131.000],
+  ["M9", 173.750, 119.000],
+  ["M9", 173.750, 125.000],
+  ["M9", 173.750, 131.000],
+  ["M9", 168.750, 119.000],
+  ["M9", 168.750, 125.000],
+  ["M9", 168.750, 131.000],
+  ["M9", 178.750, 219.000],
+  ["M9", 178.750, 225.000],
+  ["M9", 178.750, 231.000],
+  ["M9", 173.750, 219.000],
+  ["M9", 173.750, 225.000],
+  ["M9", 173.750, 231.000],
+  ["M9", 168.750, 219.000],
+  ["M9", 168.750, 225.000],
+  ["M9", 168.750, 231.000],
+  ["M9", 178.750, 319.000],
+  ["M9", 178.750, 325.000],
+  ["M9", 178.750, 331.000],
+  ["M9", 173.750, 319.000],
+  ["M9", 173.750, 325.000],
+  ["M9", 173.750, 331.000],
+  ["M9", 168.750, 319.000],
+  ["M9", 168.750, 325.000],
+  ["M9", 168.750, 331.000],
+  ["M9", 228.750, 69.000],
+  ["M9", 228.750, 75.000],
+  ["M9", 228.750, 81.000],
+  ["M9", 223.750, 69.000],
+  ["M9", 223.750, 75.000],
+  ["M9", 223.750, 81.000],
+  ["M9", 218.750, 69.000],
+  ["M9", 218.750, 75.000],
+  ["M9", 218.750, 81.000],
+  ["M9", 228.750, 169.000],
+  ["M9", 228.750, 175.000],
+  ["M9", 228.750, 181.000],
+  ["M9", 223.750, 169.000],
+  ["M9", 223.750, 175.000],
+  ["M9", 223.750, 181.000],
+  ["M9", 218.750, 169.000],
+  ["M9", 218.750, 175.000],
+  ["M9", 218.750, 181.000],
+  ["M9", 228.750, 269.000],
+  ["M9", 228.750, 275.000],
+  ["M9", 228.750, 281.000],
+  ["M9", 223.750, 269.000],
+  ["M9", 223.750, 275.000],
+  ["M9", 223.750, 281.000],
+  ["M9", 218.750, 269.000],
+  ["M9", 218.750, 275.000],
+  ["M9", 218.750, 281.000],
+  ["M9", 228.750, 369.000],
+  ["M9", 228.750, 375.000],
+  ["M9", 228.750, 381.000],
+  ["M9", 223.750, 369.000],
+  ["M9", 223.750, 375.000],
+  ["M9", 223.750, 381.000],
+  ["M9", 218.750, 369.000],
+  ["M9", 218.750, 375.000],
+  ["M9", 218.750, 381.000],
+  ["M9", 278.750, 19.000],
+  ["M9", 278.750, 25.000],
+  ["M9", 278.750, 31.000],
+  ["M9", 273.750, 19.000],
+  ["M9", 273.750, 25.000],
+  ["M9", 273.750, 31.000],
+  ["M9", 268.750, 19.000],
+  ["M9", 268.750, 25.000],
+  ["M9", 268.750, 31.000],
+  ["M9", 278.750, 119.000],
+  ["M9", 278.750, 125.000],
+  ["M9", 278.750, 131.000],
+  ["M9", 273.750, 119.000],
+  ["M9", 273.750, 125.000],
+  ["M9", 273.750, 131.000],
+  ["M9", 268.750, 119.000],
+  ["M9", 268.750, 125.000],
+  ["M9", 268.750, 131.000],
+  ["M9", 278.750, 219.000],
+  ["M9", 278.750, 225.000],
+  ["M9", 278.750, 231.000],
+  ["M9", 273.750, 219.000],
+  ["M9", 273.750, 225.000],
+  ["M9", 273.750, 231.000],
+  ["M9", 268.750, 219.000],
+  ["M9", 268.750, 225.000],
+  ["M9", 268.750, 231.000],
+  ["M9", 278.750, 319.000],
+  ["M9", 278.750, 325.000],
+  ["M9", 278.750, 331.000],
+  ["M9", 273.750, 319.000],
+  ["M9", 273.750, 325.000],
+  ["M9", 273.750, 331.000],
+  ["M9", 268.750, 319.000],
+  ["M9", 268.750, 325.000],
+  ["M9", 268.750, 331.000],
+  ["M9", 328.750, 69.000],
+  ["M9", 328.750, 75.000],
+  ["M9", 328.750, 81.000],
+  ["M9", 323.750, 69.000],
+  ["M9", 323.750, 75.000],
+  ["M9", 323.750, 81.000],
+  ["M9", 318.750, 69.000],
+  ["M9", 318.750, 75.000],
+  ["M9", 318.750, 81.000],
+  ["M9", 328.750, 169.000],
+  ["M9", 328.750, 175.000],
+  ["M9", 328.750, 181.000],
+  ["M9", 323.750, 169.000],
+  ["M9", 323.750, 175.000],
+  ["M9", 323.750, 181.000],
+  ["M9", 318.750, 169.000],
+  ["M9", 318.750, 175.000],
+  ["M9", 318.750, 181.000],
+  ["M9", 328.750, 269.000],
+  ["M9", 328.750, 275.000],
+  ["M9", 328.750, 281.000],
+  ["M9", 323.750, 269.000],
+  ["M9", 323.750, 275.000],
+  ["M9", 323.750, 281.000],
+  ["M9", 318.750, 269.000],
+  ["M9", 318.750, 275.000],
+  ["M9", 318.750, 281.000],
+  ["M9", 328.750, 369.000],
+  ["M9", 328.750, 375.000],
+  ["M9", 328.750, 381.000],
+  ["M9", 323.750, 369.000],
+  ["M9", 323.750, 375.000],
+  ["M9", 323.750, 381.000],
+  ["M9", 318.750, 369.000],
+  ["M9", 318.750, 375.000],
+  ["M9", 318.750, 381.000],
+  ["M9", 378.750, 19.000],
+  ["M9", 378.750, 25.000],
+  ["M9", 378.750, 31.000],
+  ["M9", 373.750, 19.000],
+  ["M9", 373.750, 25.000],
+  ["M9", 373.750, 31.000],
+  ["M9", 368.750, 19.000],
+  ["M9", 368.750, 25.000],
+  ["M9", 368.750, 31.000],
+  ["M9", 378.750, 119.000],
+  ["M9", 378.750, 125.000],
+  ["M9", 378.750, 131.000],
+  ["M9", 373.750, 119.000],
+  ["M9", 373.750, 125.000],
+  ["M9", 373.750, 131.000],
+  ["M9", 368.750, 119.000],
+  ["M9", 368.750, 125.000],
+  ["M9", 368.750, 131.000],
+  ["M9", 378.750, 219.000],
+  ["M9", 378.750, 225.000],
+  ["M9", 378.750, 231.000],
+  ["M9", 373.750, 219.000],
+  ["M9", 373.750, 225.000],
+  ["M9", 373.750, 231.000],
+  ["M9", 368.750, 219.000],
+  ["M9", 368.750, 225.000],
+  ["M9", 368.750, 231.000],
+  ["M9", 378.750, 319.000],
+  ["M9", 378.750, 325.000],
+  ["M9", 378.750, 331.000],
+  ["M9", 373.750, 319.000],
+  ["M9", 373.750, 325.000],
+  ["M9", 373.750, 331.000],
+  ["M9", 368.750, 319.000],
+  ["M9", 368.750, 325.000],
+  ["M9", 368.750, 331.000],
+  ["M9", 428.750, 69.000],
+  ["M9", 428.750, 75.000],
+  ["M9", 428.750, 81.000],
+  ["M9", 423.750, 69.000],
+  ["M9", 423.750, 75.000],
+  ["M9", 423.750, 81.000],
+  ["M9", 418.750, 69.000],
+  ["M9", 418.750, 75.000],
+  ["M9", 418.750, 81.000],
+  ["M9", 428.750, 169.000],
+  ["M9", 428.750, 175.000],
+  ["M9", 428.750, 181.000],
+  ["M9", 423.750, 169.000],
+  ["M9", 423.750, 175.000],
+  ["M9", 423.750, 181.000],
+  ["M9", 418.750, 169.000],
+  ["M9", 418.750, 175.000],
+  ["M9", 418.750, 181.000],
+  ["M9", 428.750, 269.000],
+  ["M9", 428.750, 275.000],
+  ["M9", 428.750, 281.000],
+  ["M9", 423.750, 269.000],
+  ["M9", 423.750, 275.000],
+  ["M9", 423.750, 281.000],
+  ["M9", 418.750, 269.000],
+  ["M9", 418.750, 275.000],
+  ["M9", 418.750, 281.000],
+  ["M9", 428.750, 369.000],
+  ["M9", 428.750, 375.000],
+  ["M9", 428.750, 381.000],
+  ["M9", 423.750, 369.000],
+  ["M9", 423.750, 375.000],
+  ["M9", 423.750, 381.000],
+  ["M9", 418.750, 369.000],
+  ["M9", 418.750, 375.000],
+  ["M9", 418.750, 381.000],
 ]
