@@ -115,9 +115,9 @@ Layer   Direction   Width      Pitch      Where
 M1, M2  horizontal  0.018 um   0.54 um    Rails of the top's rows
 M5      vertical    0.120 um   5.4 um     Spine, channels and east column
 M6      horizontal  0.288 um   5.4 um     Spine, channels and east column
-M7      vertical    0.544 um   10.8 um    Spine, channels and east column
-M8      horizontal  1.600 um   10.0 um    Whole die
-M9      vertical    1.600 um   10.0 um    Whole die
+M7      vertical    0.544 um   5.4 um     Spine, channels and east column
+M8      horizontal  1.500 um   5.0 um     Whole die
+M9      vertical    1.500 um   5.0 um     Whole die
 ======  ==========  =========  =========  ===================================
 
 The M8 straps cross each partition's M7 supply straps, which are its supply
@@ -128,9 +128,11 @@ cuts closer than the rules allow.
 
 Supply enters from the chip's bump array at a 50 um pitch. The bumps stand
 half a pitch in from the die corner, with VDD and VSS alternating like a
-chessboard, and each has a 16 um pad. The M9 straps are centred 2.5 um off
-the 5 um grid of the bump centres, so every pad covers two straps of each
-supply. ``flow/torrens_voq/bumps.tcl`` makes the
+chessboard, and each has a 16 um pad. The M8 and M9 straps are as dense as
+the rules allow for wide metal (2.0 um at most, 1.0 um apart), because the
+mesh carries most of the top's drop. VDD straps of M9 are centred 1.25 um
+and VSS straps 3.75 um off the 5 um grid of the bump centres, so every pad
+covers three straps of its own supply. ``flow/torrens_voq/bumps.tcl`` makes the
 part of every M9 strap of the bump's own net under its pad a supply pin of the
 block, and writes three feed points along each such piece for the drop
 analysis. The bump whose pad would overlap the keep-out is left out. The top's

@@ -67,6 +67,10 @@ torrens_voq, run 17       3       clock tree     -41.3     -73.3    -33.8   \-  
 torrens_voq, run 17       3       global route   -23.5     -23.5    -11.6   0         \-      see record
 torrens_voq, run 17       3       routed         -92.7     \-       -19.7   0         8       see record
 torrens_voq, run 17       3       ECO, GDS       -17.3     -125.5   -14.1   0         8       see record
+torrens_voq, run 18       3       clock tree     -64.3     -120.0   -0.4    \-        \-      see record
+torrens_voq, trial 18a    3       clock tree     -22.9     -215.7   -11.6   \-        \-      see record
+torrens_voq, trial 18b    3       clock tree     -232.2    -762.6   -21.2   \-        \-      see record
+torrens_voq, run 18       3       global route   -42.6     -44.6    -0.7    0         \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -126,3 +130,7 @@ Run 17's routed row is the ECO stage's reading with extracted parasitics
 before any swap, and its DRC column the router's count after iteration 7.
 Its ECO, GDS row is timed by ``signoff`` (setup and TNS at SS, hold at FF,
 ``torrens_voq_route.rst``, sections 25 to 27).
+Run 18 is run 17's synthesis with the flow of ``f6e4abb``, and trials 18a
+and 18b are its placement with clock gates cloned in the tree hook, which
+was not kept. Their rows are the flow's repair reports
+(``torrens_voq_route.rst``, section 30).

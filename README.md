@@ -28,27 +28,32 @@ resets and a stopped `tck`, with two failing cases in the testbench as its
 reason. The floorplans keep the outlines derived from the frozen netlists:
 partition die 191.538 x 137.430 um, top die 445.770 x 423.360 um.
 
-The top is not signed off. Run 17 is the top on the present RTL and flow
-(`2a1c242`), with the register files' own supply straps (`e119185`) and the
-views of partition run 13. It is routed, through its ECO stage, to GDS
-(`runs/torrens_voq_route.rst`, sections 24 to 27). The detailed router left
-8 shorts, one of them against a partition pin. `signoff`, run in parts,
-reads setup -17.3 ps at SS and hold -14.1 ps at FF, 197 pins over the slew
-limit, and passes crossings, grid, placement, macros, parasitics, corners
-and DRC (387 of 1,935 windows drawn). Its first run found that the final
-netlist tied 44 buffered output ports to themselves, which the ECO stage
-now mends by a rename (`2a1c242`). On the renamed netlist structure and
-power pass (302.3 mW), and the static drop is 2.24% on VDD and 3.29% on
-VSS against 2.0%, at the table macros (run 15: 3.26% and 4.45%). The
-clocks check misses the clock slew limit at 36 pins, and SDC and
-constrained pass. LVS, equivalence, the gate-level bench and the routing
-check have not reported on run 17. The SLVT
-share of the final top is 9.0%, the scan shift passes through every chain
-of both final netlists, `make top-views` has written the routed top's LEF,
-Liberty and SDC, and flat timing reads setup -59.0 ps at SS on the write
-bus into the farthest partition. The open items with their figures are
-listed in `signoff/pending`, in the run records and in
-`doc/verification.rst`.
+The top is not signed off. Run 17 is the top on the present RTL, with the
+flow of `2a1c242` and the views of partition run 13, routed through its ECO
+stage to GDS (`runs/torrens_voq_route.rst`, sections 24 to 28). The detailed
+router left 8 shorts, one of them against a partition pin, which is also the
+only LVS miss (6 of 7 items). `signoff`, run in parts, reads setup -17.3 ps
+at SS and hold -14.1 ps at FF, 197 pins over the slew limit, clock slew over
+its limit at 36 pins, and a static drop of 2.24% on VDD and 3.29% on VSS
+against 2.0%. Equivalence, the RTL match, the gate-level bench, exceptions,
+levels, crossings, grid, placement, macros, parasitics, corners, SDC,
+constrained, structure, power (302.3 mW) and DRC (387 of 1,935 windows
+drawn) pass. The SLVT share of the final top is 9.0%, the scan shift passes
+through every chain of both final netlists, `make top-views` has written
+the routed top's LEF, Liberty and SDC, and flat timing reads setup -59.0 ps
+at SS on the write bus into the farthest partition.
+
+Run 18 (flow of `f6e4abb`) acts on the causes found on run 17 (section 29
+of the same record): partition views with a transition limit, so that the
+top buffers the nets to the partitions, an M7 to M9 grid with about twice
+the metal, HB delay cells for hold, and margins for the route. Its global
+route has no overflow and reads setup -42.6 ps at four endpoints and hold
+-0.7 ps, and the drop on its grid is estimated at 1.65% (VDD) and 1.59%
+(VSS) with run 17's power. Its setup misses at the clock gates of the lane
+port and skid registers, which the tree clocks about 270 ps early (section
+30). Its detailed route was started and had not ended when this was
+written. The open items with their figures are listed in `signoff/pending`
+and in the run records.
 
 The table below gives the specification's targets against what was
 measured. The partition's figures come from run 13 (RTL and flow of
@@ -57,17 +62,18 @@ The testbench, coverage and mutant figures of the top come from the RTL and
 testbench of `cb27880`. The top's run 17 figures come from the flow of
 `2a1c242` (route stage of `02f8978`, ECO of `a7f66c2` and `2a1c242`), and
 run 15's from the flow of `82793fe` (ECO and finish of `302ff67`) on the
-RTL of `18c87c1`. The tree hook was mended after run 17 (`a653aa1`), so a make
-of the top at a later commit starts again from the clock tree. Each figure
+RTL of `18c87c1`. Run 18's figures come from the flow of `f6e4abb` through
+its global route. A make of the top at this commit starts again from the
+floorplan, since the grid and the partition's views changed. Each figure
 names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.067 ns at SS | setup +14.6 ps at SS, hold +8.7 ps at FF, in func, bist and shift | `signoff`, run 13 |
-| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints) | `signoff`, run 17 |
+| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps | `signoff`, run 17; flow report, run 18 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | `signoff`, run 13 |
 | Top routing | no violation | run 17: 8 detailed-router shorts after iteration 7, one against a partition pin; sign-off DRC passes on the 387 of 1,935 windows drawn | `runs/torrens_voq_route.rst`, sections 25 and 27 |
-| Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.31% (2.16 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17 2.24% VDD (15.7 mV), 3.29% VSS (23 mV) at the table macros | `signoff` ir, runs 13 and 17 |
+| Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.31% (2.16 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17 2.24% VDD (15.7 mV), 3.29% VSS (23 mV) at the table macros; run 18's grid estimated at 1.65% VDD and 1.59% VSS with run 17's power | `signoff` ir, runs 13 and 17; PSM on run 18's tree database (`runs/torrens_voq_route.rst`, section 30) |
 | Power | | partition 40.2 mW and the whole buffer 302.3 mW at the peak workload (partitions counted at their own 40.23 mW) | `signoff` power, runs 13 and 17 |
 | SLVT share | at most 35% | partition 10.7% routed; top 9.0% of its own cells routed (run 17) | `make slvt-share`, runs 13 and 17 |
 | Partition utilization | 54% | 54.2% placed, 55.7% routed | `tests/metrics/cell_metrics.sh`, run 13 |
