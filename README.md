@@ -51,8 +51,8 @@ route has no overflow and reads setup -42.6 ps at four endpoints and hold
 -0.7 ps, and the drop on its grid is estimated at 1.65% (VDD) and 1.59%
 (VSS) with run 17's power. Its setup misses at the clock gates of the lane
 port and skid registers, which the tree clocks about 270 ps early (section
-30). Its detailed route reached 11,721 violations after iteration 2
-(run 17: 10,567) and was still running when this was written. The open items with their figures are listed in `signoff/pending`
+30). Its detailed route reached 490 violations after iteration 3 (run
+17: 321) and was still running when this was written. The open items with their figures are listed in `signoff/pending`
 and in the run records.
 
 The table below gives the specification's targets against what was
