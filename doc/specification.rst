@@ -89,6 +89,9 @@ The units are listed in the following table with their level. Every SRAM and
 synchronizer sits behind a wrapper (``sram_256x128``, ``sram_256x64``,
 ``regfile_64x64``, ``synchronizer``, ``reset_synchronizer``). Clock gates are
 inferred by synthesis from register enables, so the RTL instantiates none.
+The hold multiplexer in front of a lane's port and skid registers
+(``hold_mux``) is a module that the top's synthesis keeps whole, so that its
+select does not become part of a clock gate's enable.
 
 =====================  =========  ==========================================================
 Unit                   Level      Function
@@ -210,9 +213,12 @@ The lane FIFO covers the credit loop, from the credit taken at R0 to the
 credit back at the scheduler after the cell leaves the lane port, plus two
 entries. The loop is about 10 cycles, so the FIFO holds 12 cells. Its last
 entry is the port register, and a skid register stands behind it, so that
-``lane<l>_ready``, which arrives at half the period, reaches only the enables
-of those two registers. The FIFO hands a cell on whenever the skid register
-is empty. The store and the two registers have 13 places for the 12 cells
+``lane<l>_ready``, which arrives at half the period, reaches only those two
+registers. It reaches them through the select of a hold multiplexer in front
+of their data, while their clock gates take enables from registers alone: a
+clock gate is clocked ahead of its registers by the delay of its own
+subtree, which an input that late can not afford. The FIFO hands a cell on
+whenever the skid register is empty. The store and the two registers have 13 places for the 12 cells
 that the credits allow, and the bench's latency and throughput figures did
 not change with the skid register.
 

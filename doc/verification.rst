@@ -111,6 +111,15 @@ sweep, which then writes every entry. A copy with this change in all four
 tail tables passed all twelve runs, from the bench's own start and from all
 ones.
 
+**Top, survivor 107.** The clock gate of lane 1's port register is held
+open, so the register loads in every cycle. It still loads only through its
+hold multiplexer, which keeps the word while ``lane1_valid`` is 1 and
+``lane1_ready`` is 0, so a valid word never changes before its transfer.
+The only change is that the payload and descriptor follow the FIFO's next
+word while ``lane1_valid`` is 0, which the Interface document leaves
+undefined (section 2), and the cost is the clock power of the idle loads. A
+copy with the gate held open in all four lanes passed all twelve runs.
+
 **Top, survivor 27.** The chip enable of one link SRAM is held at 1, so the
 macro also reads in idle cycles. Its write enable is never 1 without the chip
 enable, so the stored words do not change, and the read crossbar and the BIST

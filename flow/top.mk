@@ -74,7 +74,7 @@ partition-abstract: $(PARTITION_ABSTRACT)/abstract.done
 # ports count, and the LEF stands for them.
 TOP_SYNTH_INPUTS     = rtl/voq_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(TOP_RTL) \
                        $(sort $(wildcard constraints/torrens_voq/*.sdc)) \
-                       flow/torrens_voq/config.mk flow/common/synth.tcl \
+                       flow/torrens_voq/config.mk flow/common/synth.tcl flow/torrens_voq/synth_keep.tcl \
                        $(PARTITION_LEF)
 TOP_FLOORPLAN_INPUTS = flow/torrens_voq/config.mk flow/common/scan_replace.tcl flow/common/frozen_outline.tcl \
                        flow/torrens_voq/outline.tcl flow/torrens_voq/floorplan.tcl \

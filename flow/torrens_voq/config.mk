@@ -45,6 +45,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # Synthesis
 # =============================================================================
 export SYNTH_SCRIPT         = $(VOQ_FLOW_DIR)/common/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(VOQ_FLOW_DIR)/torrens_voq/synth_keep.tcl
 export SYNTH_HDL_FRONTEND   = slang
 export SYNTH_HIERARCHICAL   = 0
 export SYNTH_ARGS           = -noabc

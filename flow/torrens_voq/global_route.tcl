@@ -16,6 +16,12 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # 320 ps at SS after the ECO). Placement keeps the stock margin.
 set ::env(SLEW_MARGIN) 20
 
+# Clock nets are routed on M4 to M7. In routed run 17, 36 clock pins were
+# over the 60 ps clock slew limit at TT (up to 113.5 ps), on leaf nets routed
+# largely on M2 and M3 (clknet_leaf_189_clk_regs: 74.7 of its 93.9 um on
+# M2), while the tree was sized for M5.
+set_routing_layers -clock M4-M7
+
 source $::env(VOQ_FLOW_DIR)/torrens_voq/hold_cells.tcl
 
 # =============================================================================

@@ -134,24 +134,41 @@ module lane_output
   assign push      = held_cell_valid & ~(~skid_valid & store_empty);
   assign port_open = ~lane_valid | lane_ready;
 
-  // lane_ready reaches the two registers' enables only, never a data select:
-  // with it in the select, run 11 missed by 284.2 ps into the port register.
-  // It is also the last input of each enable, one gate in front of the
-  // clock gate, because run 12b's global route left -19.7 ps from lane0_ready
-  // into the port register's gate.
-  logic                  port_load;
-  logic                  skid_load;
-  logic                  load_if_ready;
-  logic                  load_if_stalled;
-  logic                  skid_if_stalled;
+  // The clock gates of the port and skid registers take enables that come
+  // from registers alone, and lane_ready reaches the two registers through a
+  // hold multiplexer in front of their data. A clock gate is clocked ahead of
+  // its registers by the delay of its own subtree, about 270 ps for 288
+  // registers, which an enable from lane_ready, arriving 530 ps into the
+  // cycle, can not afford; at the registers it has that time.
+  logic                  port_gate;
+  logic                  skid_gate;
+  logic                  skid_open;
   logic [ENTRY_BITS-1:0] port_entry;
+  logic [ENTRY_BITS-1:0] port_word;
+  logic [ENTRY_BITS-1:0] skid_word;
 
-  assign load_if_ready   = skid_valid | take;
-  assign load_if_stalled = ~lane_valid & load_if_ready;
-  assign skid_if_stalled = lane_valid & take;
-  assign port_load       = (lane_ready & load_if_ready) | load_if_stalled;
-  assign skid_load       = ~lane_ready & skid_if_stalled;
+  assign port_gate  = skid_valid | take;
+  assign skid_gate  = lane_valid & take;
+  assign skid_open  = ~lane_ready;
   assign port_entry = skid_valid ? skid_entry : next_entry;
+
+  hold_mux #(
+    .WIDTH (ENTRY_BITS)
+  ) u_port_hold (
+    .load      (port_open),
+    .next_word (port_entry),
+    .held_word ({lane_cell, lane_desc}),
+    .word      (port_word)
+  );
+
+  hold_mux #(
+    .WIDTH (ENTRY_BITS)
+  ) u_skid_hold (
+    .load      (skid_open),
+    .next_word (next_entry),
+    .held_word (skid_entry),
+    .word      (skid_word)
+  );
 
   // Storage and the two output registers
   always_ff @(posedge clk) begin
@@ -160,11 +177,11 @@ module lane_output
         store[entry] <= {held_cell, held_desc};
       end
     end
-    if (port_load) begin
-      {lane_cell, lane_desc} <= port_entry;
+    if (port_gate) begin
+      {lane_cell, lane_desc} <= port_word;
     end
-    if (skid_load) begin
-      skid_entry <= next_entry;
+    if (skid_gate) begin
+      skid_entry <= skid_word;
     end
   end
 
