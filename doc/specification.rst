@@ -91,7 +91,7 @@ synchronizer sits behind a wrapper (``sram_256x128``, ``sram_256x64``,
 inferred by synthesis from register enables, so the RTL instantiates none.
 The hold multiplexer in front of a lane's port and skid registers
 (``hold_mux``) is a module that the top's synthesis keeps whole, so that its
-select does not become part of a clock gate's enable.
+select does not become a register enable with a clock gate.
 
 =====================  =========  ==========================================================
 Unit                   Level      Function
@@ -215,10 +215,11 @@ entries. The loop is about 10 cycles, so the FIFO holds 12 cells. Its last
 entry is the port register, and a skid register stands behind it, so that
 ``lane<l>_ready``, which arrives at half the period, reaches only those two
 registers. It reaches them through the select of a hold multiplexer in front
-of their data, while their clock gates take enables from registers alone: a
-clock gate is clocked ahead of its registers by the delay of its own
-subtree, which an input that late can not afford. The FIFO hands a cell on
-whenever the skid register is empty. The store and the two registers have 13 places for the 12 cells
+of their data, and the two registers have no clock gate: a gate is clocked
+ahead of its registers by the delay of its own subtree, which an input that
+late can not afford in the gate's enable, and a gated register is clocked
+away from the mean arrival that the lane budgets count from. The FIFO hands
+a cell on whenever the skid register is empty. The store and the two registers have 13 places for the 12 cells
 that the credits allow, and the bench's latency and throughput figures did
 not change with the skid register.
 

@@ -3,8 +3,8 @@
 // ----------------------------------------------------------------------------
 // Synthesis keeps this module whole (flow/torrens_voq/synth_keep.tcl), so the
 // select stays in front of the register's data input. Folded into the
-// register, it would become part of the register's enable and so of its
-// clock gate's enable.
+// register, it would become the register's enable, and synthesis would give
+// the register a clock gate with the select in the gate's enable.
 module hold_mux #(
   parameter int WIDTH = 1
 ) (

@@ -134,28 +134,27 @@ module lane_output
   assign push      = held_cell_valid & ~(~skid_valid & store_empty);
   assign port_open = ~lane_valid | lane_ready;
 
-  // The clock gates of the port and skid registers take enables that come
-  // from registers alone, and lane_ready reaches the two registers through a
-  // hold multiplexer in front of their data. A clock gate is clocked ahead of
-  // its registers by the delay of its own subtree, about 270 ps for 288
-  // registers, which an enable from lane_ready, arriving 530 ps into the
-  // cycle, can not afford; at the registers it has that time.
-  logic                  port_gate;
-  logic                  skid_gate;
-  logic                  skid_open;
+  // The port and skid registers load in every cycle, through a hold
+  // multiplexer in front of their data, and have no clock gate. lane_ready
+  // arrives 530 ps into the cycle, from the mean clock arrival at the
+  // registers, and reaches the two registers only through the multiplexers'
+  // selects. In a clock gate's enable it would have to arrive ahead of the
+  // gate, which is clocked earlier than its registers by its own subtree, and
+  // a gated register is itself clocked away from the mean.
+  logic                  port_load;
+  logic                  skid_load;
   logic [ENTRY_BITS-1:0] port_entry;
   logic [ENTRY_BITS-1:0] port_word;
   logic [ENTRY_BITS-1:0] skid_word;
 
-  assign port_gate  = skid_valid | take;
-  assign skid_gate  = lane_valid & take;
-  assign skid_open  = ~lane_ready;
+  assign port_load  = (skid_valid | take) & port_open;
+  assign skid_load  = lane_valid & take & ~lane_ready;
   assign port_entry = skid_valid ? skid_entry : next_entry;
 
   hold_mux #(
     .WIDTH (ENTRY_BITS)
   ) u_port_hold (
-    .load      (port_open),
+    .load      (port_load),
     .next_word (port_entry),
     .held_word ({lane_cell, lane_desc}),
     .word      (port_word)
@@ -164,7 +163,7 @@ module lane_output
   hold_mux #(
     .WIDTH (ENTRY_BITS)
   ) u_skid_hold (
-    .load      (skid_open),
+    .load      (skid_load),
     .next_word (next_entry),
     .held_word (skid_entry),
     .word      (skid_word)
@@ -177,12 +176,8 @@ module lane_output
         store[entry] <= {held_cell, held_desc};
       end
     end
-    if (port_gate) begin
-      {lane_cell, lane_desc} <= port_word;
-    end
-    if (skid_gate) begin
-      skid_entry <= skid_word;
-    end
+    {lane_cell, lane_desc} <= port_word;
+    skid_entry             <= skid_word;
   end
 
   // Pointers, fill and valids
