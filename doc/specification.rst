@@ -89,9 +89,10 @@ The units are listed in the following table with their level. Every SRAM and
 synchronizer sits behind a wrapper (``sram_256x128``, ``sram_256x64``,
 ``regfile_64x64``, ``synchronizer``, ``reset_synchronizer``). Clock gates are
 inferred by synthesis from register enables, so the RTL instantiates none.
-The hold multiplexer in front of a lane's port and skid registers
-(``hold_mux``) is a module that the top's synthesis keeps whole, so that its
-select does not become a register enable with a clock gate.
+The hold multiplexers in front of a lane's port register (``hold_mux``,
+one for each slice of 36 bits) are modules that the top's synthesis keeps
+whole, so that their selects do not become a register enable with a clock
+gate.
 
 =====================  =========  ==========================================================
 Unit                   Level      Function
@@ -213,13 +214,16 @@ The lane FIFO covers the credit loop, from the credit taken at R0 to the
 credit back at the scheduler after the cell leaves the lane port, plus two
 entries. The loop is about 10 cycles, so the FIFO holds 12 cells. Its last
 entry is the port register, and a skid register stands behind it, so that
-``lane<l>_ready``, which arrives at half the period, reaches only those two
-registers. It reaches them through the select of a hold multiplexer in front
-of their data, and the two registers have no clock gate: a gate is clocked
-ahead of its registers by the delay of its own subtree, which an input that
-late can not afford in the gate's enable, and a gated register is clocked
-away from the mean arrival that the lane budgets count from. The FIFO hands
-a cell on whenever the skid register is empty. The store and the two registers have 13 places for the 12 cells
+``lane<l>_ready``, which arrives at half the period, reaches those two
+registers and never the FIFO's store or pointers. The skid register takes the FIFO's next word whenever it is
+empty, so ``lane<l>_ready`` decides only whether that word becomes valid.
+The port register loads in every cycle through hold multiplexers in front of
+its data, in slices of 36 bits that each form their own select from
+``lane<l>_ready`` and two register terms, and it has no clock gate: a gate
+is clocked ahead of its registers by the delay of its own subtree, which an
+input that late can not afford in the gate's enable, and a gated register
+is clocked away from the mean arrival that the lane budgets count from. The
+FIFO hands a cell on whenever the skid register is empty. The store and the two registers have 13 places for the 12 cells
 that the credits allow, and the bench's latency and throughput figures did
 not change with the skid register.
 

@@ -134,40 +134,46 @@ module lane_output
   assign push      = held_cell_valid & ~(~skid_valid & store_empty);
   assign port_open = ~lane_valid | lane_ready;
 
-  // The port and skid registers load in every cycle, through a hold
-  // multiplexer in front of their data, and have no clock gate. lane_ready
-  // arrives 530 ps into the cycle, from the mean clock arrival at the
-  // registers, and reaches the two registers only through the multiplexers'
-  // selects. In a clock gate's enable it would have to arrive ahead of the
-  // gate, which is clocked earlier than its registers by its own subtree, and
-  // a gated register is itself clocked away from the mean.
-  logic                  port_load;
-  logic                  skid_load;
+  // The port register loads in every cycle, through hold multiplexers in
+  // front of its data, and has no clock gate. lane_ready arrives 530 ps into
+  // the cycle, from the mean clock arrival at the registers, and reaches the
+  // register only through the multiplexers' selects, one slice of
+  // HOLD_SLICE_BITS at a time. In a clock gate's enable it would have to
+  // arrive ahead of the gate, which is clocked earlier than its registers by
+  // its own subtree, and a gated register is clocked away from the mean.
+  // The skid register takes the FIFO's next word whenever it is empty, so
+  // lane_ready does not reach it: it goes valid only with the word that it
+  // took at that edge.
+  localparam int HOLD_SLICE_BITS = 36;
+  localparam int HOLD_SLICES     = ENTRY_BITS / HOLD_SLICE_BITS;
+
+  if (HOLD_SLICES * HOLD_SLICE_BITS != ENTRY_BITS) begin : g_slice_check
+    $error("lane_output: ENTRY_BITS is not a multiple of HOLD_SLICE_BITS");
+  end
+
+  logic                  port_take;
+  logic                  port_fill;
   logic [ENTRY_BITS-1:0] port_entry;
+  logic [ENTRY_BITS-1:0] port_held;
   logic [ENTRY_BITS-1:0] port_word;
-  logic [ENTRY_BITS-1:0] skid_word;
 
-  assign port_load  = (skid_valid | take) & port_open;
-  assign skid_load  = lane_valid & take & ~lane_ready;
+  assign port_take  = skid_valid | take;
+  assign port_fill  = port_take & ~lane_valid;
   assign port_entry = skid_valid ? skid_entry : next_entry;
+  assign port_held  = {lane_cell, lane_desc};
 
-  hold_mux #(
-    .WIDTH (ENTRY_BITS)
-  ) u_port_hold (
-    .load      (port_load),
-    .next_word (port_entry),
-    .held_word ({lane_cell, lane_desc}),
-    .word      (port_word)
-  );
-
-  hold_mux #(
-    .WIDTH (ENTRY_BITS)
-  ) u_skid_hold (
-    .load      (skid_load),
-    .next_word (next_entry),
-    .held_word (skid_entry),
-    .word      (skid_word)
-  );
+  for (genvar slice = 0; slice < HOLD_SLICES; slice++) begin : g_port_hold
+    hold_mux #(
+      .WIDTH (HOLD_SLICE_BITS)
+    ) u_hold (
+      .load_now     (port_fill),
+      .load_if_late (port_take),
+      .late         (lane_ready),
+      .next_word    (port_entry[slice*HOLD_SLICE_BITS +: HOLD_SLICE_BITS]),
+      .held_word    (port_held[slice*HOLD_SLICE_BITS +: HOLD_SLICE_BITS]),
+      .word         (port_word[slice*HOLD_SLICE_BITS +: HOLD_SLICE_BITS])
+    );
+  end
 
   // Storage and the two output registers
   always_ff @(posedge clk) begin
@@ -177,7 +183,9 @@ module lane_output
       end
     end
     {lane_cell, lane_desc} <= port_word;
-    skid_entry             <= skid_word;
+    if (!skid_valid) begin
+      skid_entry <= next_entry;
+    end
   end
 
   // Pointers, fill and valids
