@@ -50,10 +50,11 @@ link_error_cell     0.58      Payload parity error count
 The sign-off command measures line and branch coverage of the RTL over the
 twelve runs and draws mutants from the synthesized netlist, 30 from all logic
 and 20 from control logic. The figures are given in the following table. The
-top's figures are those of RTL ``cb27880`` with its testbench
+top's figures are those of RTL ``6f0a90a`` with its testbench
 (``signoff run signoff/torrens_voq.toml --only
 lock,design,bench,coverage,mutants``), whose survivors were mutants 2, 9
-and 27, the same changes and figures as on RTL ``18c87c1``, and
+and 28, the same changes and figures as on RTL ``cb27880`` and
+``18c87c1``, where the third was numbered 27, and
 the partition's those of its sign-off run on run 11 (``signoff run
 signoff/voq_partition.toml --record``, flow of ``8126db7``), whose bench
 includes the present ``bist`` run (section 4). Its survivors were mutants
@@ -111,16 +112,7 @@ sweep, which then writes every entry. A copy with this change in all four
 tail tables passed all twelve runs, from the bench's own start and from all
 ones.
 
-**Top, survivor 107.** The clock gate of lane 1's port register is held
-open, so the register loads in every cycle. It still loads only through its
-hold multiplexer, which keeps the word while ``lane1_valid`` is 1 and
-``lane1_ready`` is 0, so a valid word never changes before its transfer.
-The only change is that the payload and descriptor follow the FIFO's next
-word while ``lane1_valid`` is 0, which the Interface document leaves
-undefined (section 2), and the cost is the clock power of the idle loads. A
-copy with the gate held open in all four lanes passed all twelve runs.
-
-**Top, survivor 27.** The chip enable of one link SRAM is held at 1, so the
+**Top, survivor 27.** Numbered 28 on ``6f0a90a``. The chip enable of one link SRAM is held at 1, so the
 macro also reads in idle cycles. Its write enable is never 1 without the chip
 enable, so the stored words do not change, and the read crossbar and the BIST
 compare use the macro's output only in the cycle after a real read. The cost

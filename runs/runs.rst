@@ -71,6 +71,12 @@ torrens_voq, run 18       3       clock tree     -64.3     -120.0   -0.4    \-  
 torrens_voq, trial 18a    3       clock tree     -22.9     -215.7   -11.6   \-        \-      see record
 torrens_voq, trial 18b    3       clock tree     -232.2    -762.6   -21.2   \-        \-      see record
 torrens_voq, run 18       3       global route   -42.6     -44.6    -0.7    0         \-      see record
+torrens_voq, run 19       3       placed         -32.8     -9122    \-      \-        \-      see record
+torrens_voq, run 19       3       clock tree     -17.9     -753.8   -11.9   \-        \-      see record
+torrens_voq, run 19       3       global route   -48.9     -15597   \-      0         \-      see record
+torrens_voq, run 20       3       placed         -174.8    -64196   \-      \-        \-      see record
+torrens_voq, run 21       3       placed         -91.8     -23545   \-      \-        \-      see record
+torrens_voq, run 21       3       clock tree     +10.7     0        -25.1   \-        \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -134,3 +140,8 @@ Run 18 is run 17's synthesis with the flow of ``f6e4abb``, and trials 18a
 and 18b are its placement with clock gates cloned in the tree hook, which
 was not kept. Their rows are the flow's repair reports
 (``torrens_voq_route.rst``, section 30).
+Runs 19 to 21 change the lane registers (``8034967``, ``4298bc2``,
+``6f0a90a``). Their placed rows are ``make top-placed-timing`` with ideal
+clocks, and the others the repairs' final lines; run 19's hold repair after
+the global route was stopped before its end (``torrens_voq_route.rst``,
+sections 32 to 34).
