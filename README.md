@@ -23,13 +23,18 @@ read valids' 20 ps hold budget (placed at +40.5 ps, routed without a
 violation, +16.98 ps after its ECO stage).
 
 The RTL froze at `18c87c1` (`doc/specification.rst`, section 11). Since then
-it has changed once, at `cb27880`, to keep the status words fresh across
-resets and a stopped `tck`, with two failing cases in the testbench as its
-reason. The floorplans keep the outlines derived from the frozen netlists:
-partition die 191.538 x 137.430 um, top die 445.770 x 423.360 um.
+it has changed at `cb27880`, to keep the status words fresh across resets
+and a stopped `tck`, with two failing cases in the testbench as its reason,
+and at `8034967`, `4298bc2` and `6f0a90a`, for setup from the lanes' ready
+inputs into the lane port registers, with the timing misses of runs 18 to
+20 as their reasons: the port register now loads through hold multiplexers
+with sliced selects and has no clock gate, and the skid register loads
+whenever it is empty. The floorplans keep the outlines derived from the
+frozen netlists: partition die 191.538 x 137.430 um, top die 445.770 x
+423.360 um.
 
-The top is not signed off. Run 17 is the top on the present RTL, with the
-flow of `2a1c242` and the views of partition run 13, routed through its ECO
+The top is not signed off. Run 17 is the last top routed to GDS, on the RTL
+of `cb27880`, with the flow of `2a1c242` and the views of partition run 13, routed through its ECO
 stage to GDS (`runs/torrens_voq_route.rst`, sections 24 to 28). The detailed
 router left 8 shorts, one of them against a partition pin, which is also the
 only LVS miss (6 of 7 items). `signoff`, run in parts, reads setup -17.3 ps
@@ -47,30 +52,36 @@ Run 18 (flow of `f6e4abb`) acts on the causes found on run 17 (section 29
 of the same record): partition views with a transition limit, so that the
 top buffers the nets to the partitions, an M7 to M9 grid with about twice
 the metal, HB delay cells for hold, and margins for the route. Its global
-route has no overflow and reads setup -42.6 ps at four endpoints and hold
--0.7 ps, and the drop on its grid is estimated at 1.65% (VDD) and 1.59%
-(VSS) with run 17's power. Its setup misses at the clock gates of the lane
-port and skid registers, which the tree clocks about 270 ps early (section
-30). Its detailed route reached 490 violations after iteration 3 (run
-17: 321) and was still running when this was written. The open items with their figures are listed in `signoff/pending`
-and in the run records.
+route had no overflow and read setup -42.6 ps at the clock gates of the
+lane port and skid registers, which the tree clocks about 270 ps early, and
+hold -0.7 ps; the drop on its grid is estimated at 1.65% (VDD) and 1.59%
+(VSS) with run 17's power. Its detailed route ended with the working session
+in iteration 4 and was not resumed.
+
+Runs 19 to 21 (sections 32 to 34) change the lane registers, and route the
+clock nets on M4 to M7. Run 21 (RTL `6f0a90a`, flow of `8034967`) met setup
+after its clock tree (+10.7 ps, against -64.3 ps for run 18), with hold
+-25.1 ps on a scan hop behind a clock buffer in the spine's crowded centre.
+Its global route was running when this was written. The open items with
+their figures are listed in `signoff/pending` and in the run records.
 
 The table below gives the specification's targets against what was
 measured. The partition's figures come from run 13 (RTL and flow of
 `c0fbe1d`, whose partition RTL and flow are those of every later commit).
 The testbench, coverage and mutant figures of the top come from the RTL and
-testbench of `cb27880`. The top's run 17 figures come from the flow of
+testbench of `6f0a90a`. The top's run 17 figures come from the flow of
 `2a1c242` (route stage of `02f8978`, ECO of `a7f66c2` and `2a1c242`), and
 run 15's from the flow of `82793fe` (ECO and finish of `302ff67`) on the
 RTL of `18c87c1`. Run 18's figures come from the flow of `f6e4abb` through
-its global route. A make of the top at this commit starts again from the
-floorplan, since the grid and the partition's views changed. Each figure
-names the run that made it.
+its global route, and run 21's from the RTL of `6f0a90a` and the flow of
+`8034967` through its clock tree. A make of the top at this commit starts
+again from synthesis, since the RTL changed. Each figure names the run that
+made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.067 ns at SS | setup +14.6 ps at SS, hold +8.7 ps at FF, in func, bist and shift | `signoff`, run 13 |
-| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps | `signoff`, run 17; flow report, run 18 |
+| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps; run 21 after its clock tree: setup +10.7 ps, hold -25.1 ps | `signoff`, run 17; flow reports, runs 18 and 21 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | `signoff`, run 13 |
 | Top routing | no violation | run 17: 8 detailed-router shorts after iteration 7, one against a partition pin; sign-off DRC passes on the 387 of 1,935 windows drawn | `runs/torrens_voq_route.rst`, sections 25 and 27 |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.31% (2.16 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17 2.24% VDD (15.7 mV), 3.29% VSS (23 mV) at the table macros; run 18's grid estimated at 1.65% VDD and 1.59% VSS with run 17's power | `signoff` ir, runs 13 and 17; PSM on run 18's tree database (`runs/torrens_voq_route.rst`, section 30) |
@@ -79,7 +90,7 @@ names the run that made it.
 | Partition utilization | 54% | 54.2% placed, 55.7% routed | `tests/metrics/cell_metrics.sh`, run 13 |
 | Throughput, uniform destinations | at least 0.90 at 12 banks | 0.9641 cells per port per cycle delivered, 0.9686 accepted (testbench on RTL) | `test=workload,seed=1` |
 | Per-queue ceiling | one cell every 8 cycles | 0.1250 cells per cycle | `test=hot_queue,seed=4` |
-| Cells | about 120,000 | top 120,329 and partition 19,643 synthesized (runs 17 and 13) | run logs |
+| Cells | about 120,000 | top 121,397 and partition 19,643 synthesized (runs 21 and 13) | run logs |
 | SRAMs | 56 at 4 banks | 44 at 3 banks | |
 | Testbench | every run passes | 12 of 12 runs pass | `signoff run ... --only bench` |
 | Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 13 |
