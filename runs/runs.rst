@@ -77,6 +77,7 @@ torrens_voq, run 19       3       global route   -48.9     -15597   \-      0   
 torrens_voq, run 20       3       placed         -174.8    -64196   \-      \-        \-      see record
 torrens_voq, run 21       3       placed         -91.8     -23545   \-      \-        \-      see record
 torrens_voq, run 21       3       clock tree     +10.7     0        -25.1   \-        \-      see record
+torrens_voq, run 21       3       global route   \-        \-       \-      6         \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -143,5 +144,6 @@ was not kept. Their rows are the flow's repair reports
 Runs 19 to 21 change the lane registers (``8034967``, ``4298bc2``,
 ``6f0a90a``). Their placed rows are ``make top-placed-timing`` with ideal
 clocks, and the others the repairs' final lines; run 19's hold repair after
-the global route was stopped before its end (``torrens_voq_route.rst``,
-sections 32 to 34).
+the global route was stopped before its end, and run 21's global route
+gives its overflow only, since its repair did not end within the working
+session (``torrens_voq_route.rst``, sections 32 to 34).

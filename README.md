@@ -62,8 +62,10 @@ Runs 19 to 21 (sections 32 to 34) change the lane registers, and route the
 clock nets on M4 to M7. Run 21 (RTL `6f0a90a`, flow of `8034967`) met setup
 after its clock tree (+10.7 ps, against -64.3 ps for run 18), with hold
 -25.1 ps on a scan hop behind a clock buffer in the spine's crowded centre.
-Its global route was running when this was written. The open items with
-their figures are listed in `signoff/pending` and in the run records.
+Its global route left 6 overflowing gcells after 30 extra iterations, and
+its repair did not end within the working session, so its route starts
+again from the tree. The open items with their figures are listed in
+`signoff/pending` and in the run records.
 
 The table below gives the specification's targets against what was
 measured. The partition's figures come from run 13 (RTL and flow of
