@@ -172,14 +172,16 @@ TOP_ROUTE_WITH_OVERFLOW ?= 0
 TOP_SNAPSHOTS   = $(TOP_WORK)/snapshots
 TOP_ROUTE_FROM ?=
 
-# The route from the global route stops after iteration 7, which run 15
-# reached at 59 violations in 4.5 hours, so that it ends within a working
-# session. Later passes held 59 for an hour and a half, single-threaded
-# around the head tables. The global route left no antenna violation, and a
-# second detailed route after diode insertion would cost another pin-access
-# pass, so the router's own antenna loop is skipped and the check after it
-# reports what is left.
-TOP_ROUTE_END_ITERATION ?= 7
+# The route from the global route stops after iteration 10, so that it ends
+# within a working session. Run 15 reached 59 violations at iteration 7 in
+# 4.5 hours, and later passes held 59 for an hour and a half, single-threaded
+# around the head tables. Run 17 reached 8 at iteration 7, one of them a real
+# short against a partition pin, with iterations 4 to 7 taking 8 minutes in
+# all. The global route left no antenna violation, and a second detailed
+# route after diode insertion would cost another pin-access pass, so the
+# router's own antenna loop is skipped and the check after it reports what
+# is left.
+TOP_ROUTE_END_ITERATION ?= 10
 TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1
 TOP_ROUTE_STRIP = $(TOP_SNAPSHOTS)/strip_pins.txt
 TOP_RESUME_LOG  = $(TOP_WORK)/logs/asap7/torrens_voq/base/5_2_route_resume.log

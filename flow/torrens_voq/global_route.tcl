@@ -25,6 +25,25 @@ set_routing_layers -clock M4-M7
 source $::env(VOQ_FLOW_DIR)/torrens_voq/hold_cells.tcl
 
 # =============================================================================
+# Incremental routes with overflow left
+# =============================================================================
+# The stock stage calls global_route -start_incremental and -end_incremental
+# without -allow_congestion, so the first -end_incremental after a route
+# that left overflow stops with GRT-0116 (seen in a trial on the partition's
+# tree database) and no database is written. Those calls keep overflow
+# allowed here. The detailed route still starts from overflow only when
+# asked to (top.mk).
+if { [info commands ::voq_stock_global_route] eq "" } {
+  rename ::global_route ::voq_stock_global_route
+  proc ::global_route { args } {
+    if { "-start_incremental" in $args || "-end_incremental" in $args } {
+      lappend args -allow_congestion
+    }
+    ::voq_stock_global_route {*}$args
+  }
+}
+
+# =============================================================================
 # Partition areas
 # =============================================================================
 # The routed partition's abstract blocks only its own shapes, and run 14's
