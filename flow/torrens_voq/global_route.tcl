@@ -5,11 +5,13 @@
 # the top runs in the spine or the east column, on M2, M4 and M6 alone. With
 # the platform's derating of 0.25 on every layer, run 12's global route still
 # had 4,544 overflowing tiles after 5 extra iterations, 90% of them
-# horizontal and most within 40 um of the spine's centre. M4 to M7 are
-# derated by 0.10 instead, and M2 and M3, which carry the cells' pin access,
-# keep 0.25.
+# horizontal and most within 40 um of the spine's centre. M2 and M3, which
+# carry the cells' pin access, keep 0.25, and M4 to M7 are derated by 0.05.
+# At 0.10, run 21's route still had 6 overflowing gcells in the spine's
+# centre after 30 extra iterations, and every reroute of the repairs after
+# it then scanned the whole grid again. At 0.05 its route cleared after 16.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M4-M7 0.05
 
 # The repair after the global route takes slew to 80% of the limit, because
 # routed wires ran longer than their global routes (run 17: 197 pins over
