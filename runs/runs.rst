@@ -78,6 +78,10 @@ torrens_voq, run 20       3       placed         -174.8    -64196   \-      \-  
 torrens_voq, run 21       3       placed         -91.8     -23545   \-      \-        \-      see record
 torrens_voq, run 21       3       clock tree     +10.7     0        -25.1   \-        \-      see record
 torrens_voq, run 21       3       global route   \-        \-       \-      6         \-      see record
+torrens_voq, run 21       3       stopped        \-        \-       \-      6         \-      see record
+torrens_voq, trial 21a    3       stopped        \-        \-       \-      53        \-      see record
+torrens_voq, trial 21b    3       global route   \-        \-       \-      0         \-      see record
+torrens_voq, trial 21c    3       global route   \-        \-       \-      0         \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -146,4 +150,10 @@ Runs 19 to 21 change the lane registers (``8034967``, ``4298bc2``,
 clocks, and the others the repairs' final lines; run 19's hold repair after
 the global route was stopped before its end, and run 21's global route
 gives its overflow only, since its repair did not end within the working
-session (``torrens_voq_route.rst``, sections 32 to 34).
+session (``torrens_voq_route.rst``, sections 32 to 34). The stopped run 21
+row is its global route started again in the next session, twice, and
+stopped in the repair for slew. Trial 21a is that route without the clock
+nets' layer range, stopped in its 14th extra iteration, with the
+overflow count after the 10th. Trials 21b and 21c derate M2 and M3 by 0.20, and M4 to M7 by
+0.05, on 7 threads; both cleared their overflow and were stopped in the
+repair (section 35).

@@ -62,10 +62,17 @@ Runs 19 to 21 (sections 32 to 34) change the lane registers, and route the
 clock nets on M4 to M7. Run 21 (RTL `6f0a90a`, flow of `8034967`) met setup
 after its clock tree (+10.7 ps, against -64.3 ps for run 18), with hold
 -25.1 ps on a scan hop behind a clock buffer in the spine's crowded centre.
-Its global route left 6 overflowing gcells after 30 extra iterations, and
-its repair did not end within the working session, so its route starts
-again from the tree. The open items with their figures are listed in
-`signoff/pending` and in the run records.
+Its global route, with M4 to M7 derated by 0.10, leaves 6 overflowing gcells
+after 30 extra iterations. With overflow left, every reroute inside the
+repair that follows scans the whole grid again, so the repair checked nets
+about five times more slowly than run 19's, and the stock stage would have
+stopped at its first incremental route (section 35 of the route record).
+From `d28bf70` the stage keeps overflow allowed in those routes, and from
+`9613970` M4 to M7 are derated by 0.05, with which a trial route from run
+21's tree cleared its overflow after 16 iterations. Run 21 has no
+global-route database yet, and its global route starts again from the tree.
+The open items with their figures are listed in `signoff/pending` and in the
+run records.
 
 The table below gives the specification's targets against what was
 measured. The partition's figures come from run 13 (RTL and flow of
