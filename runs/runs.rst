@@ -81,7 +81,7 @@ torrens_voq, run 21       3       global route   \-        \-       \-      6   
 torrens_voq, run 21       3       stopped        \-        \-       \-      6         \-      see record
 torrens_voq, trial 21a    3       stopped        \-        \-       \-      53        \-      see record
 torrens_voq, trial 21b    3       global route   \-        \-       \-      0         \-      see record
-torrens_voq, trial 21c    3       global route   \-        \-       \-      0         \-      see record
+torrens_voq, trial 21c    3       global route   +10.0     0        -35.1   0         \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -156,4 +156,5 @@ stopped in the repair for slew. Trial 21a is that route without the clock
 nets' layer range, stopped in its 14th extra iteration, with the
 overflow count after the 10th. Trials 21b and 21c derate M2 and M3 by 0.20, and M4 to M7 by
 0.05, on 7 threads; both cleared their overflow and were stopped in the
-repair (section 35).
+repair. Trial 21c's setup is its timing repair's final line and its hold
+the hold repair's line at the stop (section 35).
