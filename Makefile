@@ -86,13 +86,22 @@ early: partition-early top-early
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, the signoff command on each, and
-# the project's own checks on the final netlists. The partition runs first,
-# because the top's levels check needs its result.
-signoff: partition-finish top-finish
+# the project's own checks on the final netlists. The partition is signed off
+# as soon as it is built, so that a miss at the top leaves its result
+# standing. The top's checks then run with -k, each on its own, and a failed
+# top stage is not built again for each of them.
+.PHONY: signoff-partition signoff-top
+signoff-partition: partition-finish
+	$(SIGNOFF) run signoff/voq_partition.toml -j $(JOBS)
+
+# The levels check reads the partition's sign-off.
+signoff-top: top-finish
+	$(SIGNOFF) run signoff/torrens_voq.toml -j $(JOBS)
+
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/voq_partition.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/torrens_voq.toml -j $(JOBS) || status=1; \
-	$(MAKE) fourstate scan-shift-final flat-timing ir-maps slvt-share top-views || status=1; \
+	$(MAKE) signoff-partition || status=1; \
+	$(MAKE) -k signoff-top fourstate scan-shift-final flat-timing ir-maps slvt-share top-views || status=1; \
 	exit $$status
 
 # SLVT share of each level's final database against the 35% ceiling. The

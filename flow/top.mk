@@ -126,7 +126,8 @@ $(TOP_WORK)/cts.hash: FORCE
 $(TOP_WORK)/route.hash: FORCE
 	$(call content_hash,$(TOP_ROUTE_INPUTS))
 
-$(TOP_WORK)/eco.hash: FORCE
+# The ECO's inputs include the partition's views, so they are written first.
+$(TOP_WORK)/eco.hash: $(TOP_VIEWS_DONE) FORCE
 	$(call content_hash,$(TOP_ECO_INPUTS))
 
 $(TOP_WORK)/finish.hash: FORCE
