@@ -82,6 +82,7 @@ torrens_voq, run 21       3       stopped        \-        \-       \-      6   
 torrens_voq, trial 21a    3       stopped        \-        \-       \-      53        \-      see record
 torrens_voq, trial 21b    3       global route   \-        \-       \-      0         \-      see record
 torrens_voq, trial 21c    3       global route   +10.0     0        -35.1   0         \-      see record
+voq_partition, run 14     3       GDS            +15.11    0        0 viol  0         0       see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -158,3 +159,6 @@ overflow count after the 10th. Trials 21b and 21c derate M2 and M3 by 0.20, and 
 0.05, on 7 threads; both cleared their overflow and were stopped in the
 repair. Trial 21c's setup is its timing repair's final line and its hold
 the hold repair's line at the stop (section 35).
+Partition run 14 is ``make signoff`` in a clean checkout of ``e0fb883``,
+which rebuilt the partition from RTL and signed it off
+(``voq_partition_route.rst``, section 15).

@@ -645,7 +645,73 @@ The SLVT shares come from ``tests/metrics/cell_metrics.sh`` (12.3% placed,
 written by ``flow/common/block_views.tcl``, and the top's run 17 is built
 on them.
 
-15 Open Items
+15 Run 14: Sign-off from a Clean Checkout
+=========================================
+
+Run 14 is ``make signoff JOBS=8`` in a fresh clone of ``e0fb883`` with an
+empty build folder, on a new machine. It rebuilt the partition from RTL,
+signed it off, wrote the three one-corner views, and went on to the top's
+synthesis on those views. The top's flow runs for more than a working
+session and was stopped (section 16). Synthesis gave run 12's netlist
+(19,631 cells, md5 ``fe9a6417``), and the flow took 53 minutes.
+
+The stages are given in the following table.
+
+=====================  ==========  ============================================
+Stage                  Time        Result
+=====================  ==========  ============================================
+Synthesis              2 min       19,631 cells (md5 ``fe9a6417``)
+Floorplan and grid     1.5 min     core 189.378 x 135.270 um (frozen)
+Placement              6 min       2 chains of 1,727 and 1,726 flops, WNS
+                                   +31.4 ps, 54.2% utilization
+Clock tree and repair  3 min       3,052 hold buffers, WNS +21.7 ps, hold
+                                   +15.9 ps
+Global route           4.5 min     no overflow, 289 more hold buffers, WNS
+                                   +14.0 ps
+Detailed route         32 min      13,412, 3,565, 3,018, 148, then 0
+ECO                    1 min       12 setup swaps, none for hold or slew
+Final report and GDS   3 min       WNS +15.11 ps, TNS 0
+=====================  ==========  ============================================
+
+The ECO stage's own report::
+
+  [INFO FLW-0960] eco after  slow  setup WNS    15.11  hold WNS    23.44
+  [INFO FLW-0960] eco after  fast  setup WNS   134.37  hold WNS    10.16
+
+``signoff run signoff/voq_partition.toml -j 8`` followed at once and took
+13 minutes. Its ``record`` check held the main figures to those of
+``runs/signoff.csv`` (29 of 29 items)::
+
+  SIGNOFF PASS voq_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures against run 13 are given in the following table.
+
+==================================  ====================  ====================
+Item                                Run 13                Run 14
+==================================  ====================  ====================
+Setup slack, SS, func and bist      +14.6 ps              +13.4 ps
+Hold slack, FF, every mode          +8.7 ps               +6.7 ps
+Routing violations                  0                     0
+Static drop                         0.31% (2.16 mV)       0.25% (1.74 mV)
+Power at the peak workload          40.2 mW               40.5 mW
+Clock skew                          45 ps                 40 ps
+Clock arrival at SS                 230 ps                232 ps
+Routed utilization                  55.7%                 55.6%
+SLVT share of the routed cells      10.7%                 20.8%
+Mutants, all and control            29/30, 18/20          29/30, 18/20
+Coverage, lines and branches        100%, 100%            100%, 100%
+==================================  ====================  ====================
+
+The worst setup path is the output register of ``ret3_cell[4]`` against its
+port budget, and the worst hold path runs from ``wr1_desc[30]`` into the
+write crossbar's bus register. The survivors are again mutants 23, 101 and
+106. ``scan_shift.py`` shifted both chains of the final netlist (``SCAN
+PASS: 2 chains shifted for 1827 cycles``). The three views in
+``build/voq_partition/abstract_final`` were written in a session a corner,
+and the fast view's clock to output at ``ret0_cell[0]`` starts at 224 ps
+against 379 ps in the slow view.
+
+16 Open Items
 ==============
 
 * Run 8's chains (1,789 and 1,664 flops) broke the project's own balance
@@ -670,6 +736,7 @@ on them.
   another netlist. The clean-clone CI run on ``0a75640`` (one thread, in
   ``/tmp/ci_test``) gave the 19,631-cell netlist (md5 ``fe9a6417``, core
   189.324 um, 23.9% SLVT cells and +34.0 ps at placement), so the checkout
-  path may also play a part. That was not tested further.
+  path may also play a part. That was not tested further. Run 14, in a
+  fresh clone at another path, gave the same 19,631-cell netlist.
 * The ECO stage swaps Vt only. A miss that needs a new buffer still needs a
   new route.

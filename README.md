@@ -17,10 +17,10 @@ south edge, which faces the top's spine.
 
 ## Status
 
-The partition is signed off: `signoff` ends with `SIGNOFF PASS` on run 13
-(28 checks), which rebuilt it from RTL at `c0fbe1d` in 62 minutes with the
-read valids' 20 ps hold budget (placed at +40.5 ps, routed without a
-violation, +16.98 ps after its ECO stage).
+The partition is signed off. `make signoff` in a clean checkout of
+`e0fb883` rebuilt it from RTL in 53 minutes, and `signoff` ended with
+`SIGNOFF PASS` on it (28 checks), with setup +13.4 ps at SS and
+hold +6.7 ps at FF (run 14 of `runs/voq_partition_route.rst`).
 
 The RTL froze at `18c87c1` (`doc/specification.rst`, section 11). Since then
 it has changed at `cb27880`, to keep the status words fresh across resets
@@ -75,8 +75,9 @@ The open items with their figures are listed in `signoff/pending` and in the
 run records.
 
 The table below gives the specification's targets against what was
-measured. The partition's figures come from run 13 (RTL and flow of
-`c0fbe1d`, whose partition RTL and flow are those of every later commit).
+measured. The partition's figures come from run 14 (`make signoff` in a
+clean checkout of `e0fb883`, whose partition RTL and flow are those of
+every later commit).
 The testbench, coverage and mutant figures of the top come from the RTL and
 testbench of `6f0a90a`. The top's run 17 figures come from the flow of
 `2a1c242` (route stage of `02f8978`, ECO of `a7f66c2` and `2a1c242`), and
@@ -89,24 +90,24 @@ made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.067 ns at SS | setup +14.6 ps at SS, hold +8.7 ps at FF, in func, bist and shift | `signoff`, run 13 |
+| Core clock, partition | 1.067 ns at SS | setup +13.4 ps at SS, hold +6.7 ps at FF, in func, bist and shift | `signoff`, run 14 |
 | Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps; run 21 after its clock tree: setup +10.7 ps, hold -25.1 ps | `signoff`, run 17; flow reports, runs 18 and 21 |
-| Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | `signoff`, run 13 |
+| Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | `signoff`, run 14 |
 | Top routing | no violation | run 17: 8 detailed-router shorts after iteration 7, one against a partition pin; sign-off DRC passes on the 387 of 1,935 windows drawn | `runs/torrens_voq_route.rst`, sections 25 and 27 |
-| Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.31% (2.16 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17 2.24% VDD (15.7 mV), 3.29% VSS (23 mV) at the table macros; run 18's grid estimated at 1.65% VDD and 1.59% VSS with run 17's power | `signoff` ir, runs 13 and 17; PSM on run 18's tree database (`runs/torrens_voq_route.rst`, section 30) |
-| Power | | partition 40.2 mW and the whole buffer 302.3 mW at the peak workload (partitions counted at their own 40.23 mW) | `signoff` power, runs 13 and 17 |
-| SLVT share | at most 35% | partition 10.7% routed; top 9.0% of its own cells routed (run 17) | `make slvt-share`, runs 13 and 17 |
-| Partition utilization | 54% | 54.2% placed, 55.7% routed | `tests/metrics/cell_metrics.sh`, run 13 |
+| Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.25% (1.74 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17 2.24% VDD (15.7 mV), 3.29% VSS (23 mV) at the table macros; run 18's grid estimated at 1.65% VDD and 1.59% VSS with run 17's power | `signoff` ir, runs 14 and 17; PSM on run 18's tree database (`runs/torrens_voq_route.rst`, section 30) |
+| Power | | partition 40.5 mW (run 14), and the whole buffer 302.3 mW at the peak workload with the partitions counted at run 13's 40.23 mW (run 17) | `signoff` power, runs 14 and 17 |
+| SLVT share | at most 35% | partition 20.8% routed (run 14); top 9.0% of its own cells routed (run 17) | `tests/metrics/cell_metrics.sh`, run 14; `make slvt-share`, run 17 |
+| Partition utilization | 54% | 54.2% placed, 55.6% routed | `tests/metrics/cell_metrics.sh`, run 14 |
 | Throughput, uniform destinations | at least 0.90 at 12 banks | 0.9641 cells per port per cycle delivered, 0.9686 accepted (testbench on RTL) | `test=workload,seed=1` |
 | Per-queue ceiling | one cell every 8 cycles | 0.1250 cells per cycle | `test=hot_queue,seed=4` |
-| Cells | about 120,000 | top 121,397 and partition 19,643 synthesized (runs 21 and 13) | run logs |
+| Cells | about 120,000 | top 121,397 and partition 19,631 synthesized (runs 21 and 14) | run logs |
 | SRAMs | 56 at 4 banks | 44 at 3 banks | |
 | Testbench | every run passes | 12 of 12 runs pass | `signoff run ... --only bench` |
-| Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 13 |
-| Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20); partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 13 |
+| Coverage | 90% lines and branches | top 99.8% and 99.6%, partition 100% and 100% | `signoff run ... --only coverage`; run 14 |
+| Mutants | 85% of 30, 70% of 20 | top 90% (27 of 30) and 100% (20 of 20); partition 97% (29 of 30) and 90% (18 of 20) | `doc/verification.rst`; run 14 |
 | No unknown control output after reset | four-state simulation | passes, 968 cycles checked | `make fourstate` |
-| Clock-domain crossings | every crossing listed and structured | partition 6 of 6; top 11 of 11 on run 17's final database | `signoff`, runs 13 and 17 |
-| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops; top 12 chains (3 core chains of 13,054 to 13,055 flops); the shift passes on run 17's final netlists | `make scan-shift-final`, run 17 |
+| Clock-domain crossings | every crossing listed and structured | partition 6 of 6; top 11 of 11 on run 17's final database | `signoff`, runs 14 and 17 |
+| Scan chains | every flop on a chain | partition 2 chains of 1,727 and 1,726 flops; top 12 chains (3 core chains of 13,054 to 13,055 flops); the shift passes on run 17's final netlists and on partition run 14's | `make scan-shift-final`, run 17; `tests/scan/scan_shift.py`, run 14 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | partition: all; top: all, from run 17's final database (LEF 445.77 x 423.36 um, 2,377 pins) | `make top-finish`, `make top-views` |
 
 ## Using the repository
