@@ -652,7 +652,8 @@ Run 14 is ``make signoff JOBS=8`` in a fresh clone of ``e0fb883`` with an
 empty build folder, on a new machine. It rebuilt the partition from RTL,
 signed it off, wrote the three one-corner views, and went on to the top's
 synthesis on those views. The top's flow runs for more than a working
-session and was stopped (section 16). Synthesis gave run 12's netlist
+session and was stopped in its global route (run 22 of
+``torrens_voq_route.rst``, section 36). Synthesis gave run 12's netlist
 (19,631 cells, md5 ``fe9a6417``), and the flow took 53 minutes.
 
 The stages are given in the following table.

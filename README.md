@@ -69,8 +69,11 @@ about five times more slowly than run 19's, and the stock stage would have
 stopped at its first incremental route (section 35 of the route record).
 From `d28bf70` the stage keeps overflow allowed in those routes, and from
 `9613970` M4 to M7 are derated by 0.05, with which a trial route from run
-21's tree cleared its overflow after 16 iterations. Run 21 has no
-global-route database yet, and its global route starts again from the tree.
+21's tree cleared its overflow after 16 iterations. Run 22, the top's part
+of the clean-checkout `make signoff` of partition run 14, cleared its
+overflow in the same way and met setup at +10.1 ps after the global route,
+but its hold repair stayed at -49.2 ps on the lane port registers' D inputs
+and was stopped without a database (section 36 of the route record).
 The open items with their figures are listed in `signoff/pending` and in the
 run records.
 
@@ -91,7 +94,7 @@ made it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.067 ns at SS | setup +13.4 ps at SS, hold +6.7 ps at FF, in func, bist and shift | `signoff`, run 14 |
-| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps; run 21 after its clock tree: setup +10.7 ps, hold -25.1 ps | `signoff`, run 17; flow reports, runs 18 and 21 |
+| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps; run 21 after its clock tree: setup +10.7 ps, hold -25.1 ps; run 22 in its global route's repairs: setup +10.1 ps, hold -49.2 ps (stopped) | `signoff`, run 17; flow reports, runs 18, 21 and 22 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | `signoff`, run 14 |
 | Top routing | no violation | run 17: 8 detailed-router shorts after iteration 7, one against a partition pin; sign-off DRC passes on the 387 of 1,935 windows drawn | `runs/torrens_voq_route.rst`, sections 25 and 27 |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.25% (1.74 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17 2.24% VDD (15.7 mV), 3.29% VSS (23 mV) at the table macros; run 18's grid estimated at 1.65% VDD and 1.59% VSS with run 17's power | `signoff` ir, runs 14 and 17; PSM on run 18's tree database (`runs/torrens_voq_route.rst`, section 30) |
