@@ -86,10 +86,11 @@ early: partition-early top-early
 # Full sign-off, outside CI
 # ----------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, the signoff command on each, and
-# the project's own checks on the final netlists. The partition is signed off
-# as soon as it is built, so that a miss at the top leaves its result
-# standing. The top's checks then run with -k, each on its own, and a failed
-# top stage is not built again for each of them.
+# the project's own checks. The partition is signed off as soon as it is
+# built, so that a miss at the top leaves its result standing. The top is
+# built once, and its sign-off and the checks on the final netlists run only
+# when it was. A project check that fails counts as open when its key stands
+# in signoff/pending, as the signoff command counts its own checks.
 .PHONY: signoff-partition signoff-top
 signoff-partition: partition-finish
 	$(SIGNOFF) run signoff/voq_partition.toml -j $(JOBS)
@@ -98,10 +99,21 @@ signoff-partition: partition-finish
 signoff-top: top-finish
 	$(SIGNOFF) run signoff/torrens_voq.toml -j $(JOBS)
 
+PROJECT_CHECKS_RTL   = fourstate=fourstate
+PROJECT_CHECKS_FINAL = scan_shift=scan-shift-final flat_timing=flat-timing ir_maps=ir-maps \
+                       slvt_share=slvt-share top_views=top-views
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-partition || status=1; \
-	$(MAKE) -k signoff-top fourstate scan-shift-final flat-timing ir-maps slvt-share top-views || status=1; \
+	MAKE="$(MAKE)" tests/project_checks.sh $(PROJECT_CHECKS_RTL) || status=1; \
+	if $(MAKE) top-finish; then \
+	  $(MAKE) signoff-top || status=1; \
+	  MAKE="$(MAKE)" tests/project_checks.sh $(PROJECT_CHECKS_FINAL) || status=1; \
+	else \
+	  echo "signoff: the top was not built, so its sign-off and the checks on the final netlists did not run"; \
+	  status=1; \
+	fi; \
 	exit $$status
 
 # SLVT share of each level's final database against the 35% ceiling. The

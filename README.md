@@ -138,7 +138,7 @@ comes from Debian's packages, and `make model` installs it when it is missing.
 | `make early` | `signoff run --early` on both levels |
 | `make bench` | Lock, design, testbench and mutants of the top |
 | `make model`, `make model-figures` | The Murphi models and the reference model's figures |
-| `make signoff` | Both levels to GDS, the `signoff` command on each, the project's checks on the final netlists, the SLVT share and the top's hand-off views. The partition is signed off as soon as it is built (`make signoff-partition`), and the top's sign-off (`make signoff-top`) and checks follow, each run even when another fails |
+| `make signoff` | Both levels to GDS, the `signoff` command on each, and the project's checks (`tests/project_checks.sh`): the four-state simulation, the scan shift and flat timing on the final netlists, the IR maps, the SLVT share and the top's hand-off views. The partition is signed off as soon as it is built (`make signoff-partition`). The top is built once, then signed off (`make signoff-top`) and checked. A project check that fails is open when its key stands in `signoff/pending`, as `signoff` treats its own checks, and the target exits 0 only when nothing else fails |
 
 Stages rerun when the content of their inputs changes. `build/` holds every
 result and is not committed. The partition's flow runs on 8 threads and the
