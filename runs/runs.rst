@@ -84,7 +84,7 @@ torrens_voq, trial 21b    3       global route   \-        \-       \-      0   
 torrens_voq, trial 21c    3       global route   +10.0     0        -35.1   0         \-      see record
 voq_partition, run 14     3       GDS            +15.11    0        0 viol  0         0       see record
 torrens_voq, run 22       3       clock tree     +8.7      0        -22.7   \-        \-      see record
-torrens_voq, run 22       3       stopped        +10.1     0        -49.2   0         \-      see record
+torrens_voq, run 22       3       global route   +10.1     0        -49.2   0         \-      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -165,6 +165,8 @@ Partition run 14 is ``make signoff`` in a clean checkout of ``e0fb883``,
 which rebuilt the partition from RTL and signed it off
 (``voq_partition_route.rst``, section 15).
 Top run 22 is the same ``make signoff`` going on to the top. Its rows are
-the flow's report after the tree and the global route's repair lines at the
-stop, setup after its timing repair and hold in its hold repair
-(``torrens_voq_route.rst``, section 36).
+the flow's report after the tree and the global route's final repair lines,
+setup after its timing repair and hold after its hold repair. The first
+start of its global route was stopped in the hold repair, and the second
+ran to its end from the same tree database (``torrens_voq_route.rst``,
+sections 36 and 37).
