@@ -48,32 +48,30 @@ through every chain of both final netlists, `make top-views` has written
 the routed top's LEF, Liberty and SDC, and flat timing reads setup -59.0 ps
 at SS on the write bus into the farthest partition.
 
-Run 18 (flow of `f6e4abb`) acts on the causes found on run 17 (section 29
-of the same record): partition views with a transition limit, so that the
-top buffers the nets to the partitions, an M7 to M9 grid with about twice
-the metal, HB delay cells for hold, and margins for the route. Its global
-route had no overflow and read setup -42.6 ps at the clock gates of the
-lane port and skid registers, which the tree clocks about 270 ps early, and
-hold -0.7 ps; the drop on its grid is estimated at 1.65% (VDD) and 1.59%
-(VSS) with run 17's power. Its detailed route ended with the working session
-in iteration 4 and was not resumed.
+The present RTL (`6f0a90a`, lane port registers loaded through hold
+multiplexers and without clock gates) and flow take the top through its
+global route without overflow. Run 22, the top's part of the
+clean-checkout `make signoff` of partition run 14, met setup at +10.1 ps
+after its global route's timing repair, and its hold repair ended at
+-49.2 ps (TNS -988 ps) on the lane 3 port registers, after which its
+database read setup -23.3 ps
+(`runs/torrens_voq_route.rst`, sections 36 and 37). At FF those registers
+are clocked about 160 ps after the skid registers that feed them, and the
+same D inputs meet setup from `lane3_ready` by only about 90 ps, so no
+hold buffer fits there. Its detailed route left 12 violations, four of
+them shorts at the north partitions' pin edge, and the routed database read
+setup -88.3 ps at SS and hold -69.3 ps at FF before the ECO stage (section
+38).
 
-Runs 19 to 21 (sections 32 to 34) change the lane registers, and route the
-clock nets on M4 to M7. Run 21 (RTL `6f0a90a`, flow of `8034967`) met setup
-after its clock tree (+10.7 ps, against -64.3 ps for run 18), with hold
--25.1 ps on a scan hop behind a clock buffer in the spine's crowded centre.
-Its global route, with M4 to M7 derated by 0.10, leaves 6 overflowing gcells
-after 30 extra iterations. With overflow left, every reroute inside the
-repair that follows scans the whole grid again, so the repair checked nets
-about five times more slowly than run 19's, and the stock stage would have
-stopped at its first incremental route (section 35 of the route record).
-From `d28bf70` the stage keeps overflow allowed in those routes, and from
-`9613970` M4 to M7 are derated by 0.05, with which a trial route from run
-21's tree cleared its overflow after 16 iterations. Run 22, the top's part
-of the clean-checkout `make signoff` of partition run 14, cleared its
-overflow in the same way and met setup at +10.1 ps after the global route,
-but its hold repair stayed at -49.2 ps on the lane port registers' D inputs
-and was stopped without a database (section 36 of the route record).
+`make signoff` signs off the partition about 70 minutes after it starts
+(run 14, `JOBS=8`). The top's part takes longer than a working session on this
+machine: 36 minutes from synthesis to the clock tree, 2 hours 10 minutes
+of global route and repair, 3 hours of detailed route, then the ECO stage,
+the GDS and the top's sign-off run, which took several hours in parts on
+run 17. It has not yet run to its end on the present RTL. The target exits
+non-zero while the top is not built, or while `signoff` or one of the
+project's checks fails on an item that `signoff/pending` does not list.
+
 The open items with their figures are listed in `signoff/pending` and in the
 run records.
 
@@ -87,16 +85,15 @@ testbench of `6f0a90a`. The top's run 17 figures come from the flow of
 run 15's from the flow of `82793fe` (ECO and finish of `302ff67`) on the
 RTL of `18c87c1`. Run 18's figures come from the flow of `f6e4abb` through
 its global route, and run 21's from the RTL of `6f0a90a` and the flow of
-`8034967` through its clock tree. A make of the top at this commit starts
-again from synthesis, since the RTL changed. Each figure names the run that
-made it.
+`8034967` through its clock tree, and run 22's from the RTL of `6f0a90a`
+and the flow of `e0fb883`. Each figure names the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.067 ns at SS | setup +13.4 ps at SS, hold +6.7 ps at FF, in func, bist and shift | `signoff`, run 14 |
-| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps; run 21 after its clock tree: setup +10.7 ps, hold -25.1 ps; run 22 in its global route's repairs: setup +10.1 ps, hold -49.2 ps (stopped) | `signoff`, run 17; flow reports, runs 18, 21 and 22 |
+| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps; run 21 after its clock tree: setup +10.7 ps, hold -25.1 ps; run 22 after its global route's repairs: setup +10.1 ps after the timing repair and -23.3 ps on the written database, hold -49.2 ps (TNS -988 ps) | `signoff`, run 17; flow reports, runs 18, 21 and 22 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | `signoff`, run 14 |
-| Top routing | no violation | run 17: 8 detailed-router shorts after iteration 7, one against a partition pin; sign-off DRC passes on the 387 of 1,935 windows drawn | `runs/torrens_voq_route.rst`, sections 25 and 27 |
+| Top routing | no violation | run 17: 8 detailed-router shorts after iteration 7, one against a partition pin; sign-off DRC passes on the 387 of 1,935 windows drawn; run 22: 12 violations after iteration 10, 7 of them shorts, four at the north partitions' pin edge | `runs/torrens_voq_route.rst`, sections 25, 27 and 38 |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.25% (1.74 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17 2.24% VDD (15.7 mV), 3.29% VSS (23 mV) at the table macros; run 18's grid estimated at 1.65% VDD and 1.59% VSS with run 17's power | `signoff` ir, runs 14 and 17; PSM on run 18's tree database (`runs/torrens_voq_route.rst`, section 30) |
 | Power | | partition 40.5 mW (run 14), and the whole buffer 302.3 mW at the peak workload with the partitions counted at run 13's 40.23 mW (run 17) | `signoff` power, runs 14 and 17 |
 | SLVT share | at most 35% | partition 20.8% routed (run 14); top 9.0% of its own cells routed (run 17) | `tests/metrics/cell_metrics.sh`, run 14; `make slvt-share`, run 17 |
