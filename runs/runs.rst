@@ -86,6 +86,7 @@ voq_partition, run 14     3       GDS            +15.11    0        0 viol  0   
 torrens_voq, run 22       3       clock tree     +8.7      0        -22.7   \-        \-      see record
 torrens_voq, run 22       3       global route   +10.1     0        -49.2   0         \-      see record
 torrens_voq, run 22       3       routed         -88.3     \-       -69.3   0         12      see record
+torrens_voq, run 22       3       ECO            -1.45     \-       -60.8   0         12      see record
 ========================  ======  =============  ========  =======  ======  ========  ======  ==========
 
 The partition runs 1 to 4 are described in ``voq_partition_place.rst``, runs
@@ -169,6 +170,6 @@ Top run 22 is the same ``make signoff`` going on to the top. Its rows are
 the flow's report after the tree and the global route's final repair lines,
 setup after its timing repair and hold after its hold repair. The first
 start of its global route was stopped in the hold repair, and the second
-ran to its end from the same tree database. The routed row is the ECO
-stage's reading of the detailed route's extraction, with the router's count
-after iteration 10 (``torrens_voq_route.rst``, sections 36 to 38).
+ran to its end from the same tree database. The routed and ECO rows are the ECO
+stage's readings of the detailed route's extraction before and after its
+swaps, with the router's count after iteration 10 (``torrens_voq_route.rst``, sections 36 to 38).

@@ -60,8 +60,8 @@ are clocked about 160 ps after the skid registers that feed them, and the
 same D inputs meet setup from `lane3_ready` by only about 90 ps, so no
 hold buffer fits there. Its detailed route left 12 violations, four of
 them shorts at the north partitions' pin edge, and the routed database read
-setup -88.3 ps at SS and hold -69.3 ps at FF before the ECO stage (section
-38).
+setup -88.3 ps at SS and hold -69.3 ps at FF, which the ECO stage's Vt
+swaps took to -1.45 ps and -60.8 ps (section 38).
 
 `make signoff` signs off the partition about 70 minutes after it starts
 (run 14, `JOBS=8`). The top's part takes longer than a working session on this
@@ -91,7 +91,7 @@ and the flow of `e0fb883`. Each figure names the run that made it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.067 ns at SS | setup +13.4 ps at SS, hold +6.7 ps at FF, in func, bist and shift | `signoff`, run 14 |
-| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps; run 21 after its clock tree: setup +10.7 ps, hold -25.1 ps; run 22 after its global route's repairs: setup +10.1 ps after the timing repair and -23.3 ps on the written database, hold -49.2 ps (TNS -988 ps) | `signoff`, run 17; flow reports, runs 18, 21 and 22 |
+| Core clock, top | 1.067 ns at SS | run 17 after its ECO: setup -17.3 ps at SS in func and bist (14 endpoints, TNS -125.5 ps), hold -14.1 ps at FF (23 endpoints); run 18 after its global route: setup -42.6 ps, hold -0.7 ps; run 21 after its clock tree: setup +10.7 ps, hold -25.1 ps; run 22 after its global route's repairs: setup +10.1 ps after the timing repair and -23.3 ps on the written database, hold -49.2 ps (TNS -988 ps); run 22 after its ECO stage: setup -1.45 ps (2 endpoints), hold -60.8 ps at FF (129 endpoints) | `signoff`, run 17; flow reports, runs 18, 21 and 22 |
 | Partition routing | no violation | 0 violations (detailed route and sign-off DRC) | `signoff`, run 14 |
 | Top routing | no violation | run 17: 8 detailed-router shorts after iteration 7, one against a partition pin; sign-off DRC passes on the 387 of 1,935 windows drawn; run 22: 12 violations after iteration 10, 7 of them shorts, four at the north partitions' pin edge | `runs/torrens_voq_route.rst`, sections 25, 27 and 38 |
 | Static IR drop | 3% at 1.25 x peak (0.4% for the partition, 2.0% for the top at peak) | partition 0.25% (1.74 mV); top run 15 3.26% VDD (22.8 mV), 4.45% VSS (31.2 mV) at the table macros; run 17 2.24% VDD (15.7 mV), 3.29% VSS (23 mV) at the table macros; run 18's grid estimated at 1.65% VDD and 1.59% VSS with run 17's power | `signoff` ir, runs 14 and 17; PSM on run 18's tree database (`runs/torrens_voq_route.rst`, section 30) |
